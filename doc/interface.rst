@@ -1,0 +1,732 @@
+Neligh-LRM interface
+====================
+
+Neligh-LRM takes a byte stream of 16-byte beats, finds byte ranges that repeat
+earlier data, and reports them on a record stream. This document gives what is
+seen at the ports of ``lrm_top`` and at the ports of the hardened slice
+``lrm_slice``, the register map and the record formats. It is written to be
+verified from: every rule that the testbench checks is stated here once.
+
+``LANES`` (L) is 16 in the built design. Where a rule depends on L it is given
+for L = 16, and the L = 8 variant is noted.
+
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 714 ps (1.4 GHz). Every datapath register and every SRAM.
+   * - ``rst_n``
+     - in
+     - Core reset, active low. Asserted asynchronously, released
+       synchronously to ``clk`` inside the block.
+   * - ``reg_clk``
+     - in
+     - Register-port clock, 10 ns, asynchronous to ``clk``.
+   * - ``reg_rst_n``
+     - in
+     - Register-port reset, active low. Asserted asynchronously, released
+       synchronously to ``reg_clk`` inside the block.
+
+Both resets must be held low for at least four cycles of their own clock. When
+they are released the block is ready as follows.
+
+* After ``rst_n`` rises, the index banks are cleared by a 256-cycle sweep.
+  ``in_ready`` and ``rec_valid`` stay low until the sweep has ended. The first
+  cycle with ``in_ready`` high comes between 258 and 272 ``clk`` cycles after
+  the first ``clk`` edge that sees ``rst_n`` high.
+* After ``reg_rst_n`` rises, the register port accepts a request four
+  ``reg_clk`` cycles later.
+
+What each reset clears is given under `Resets of one domain`_.
+
+
+Data stream
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``in_valid``
+     - in
+     - A beat is offered.
+   * - ``in_data[127:0]``
+     - in
+     - The beat. Byte k is ``in_data[8k+7:8k]``.
+   * - ``in_ready``
+     - out
+     - The block accepts the beat on this edge.
+
+A beat is accepted on a rising edge of ``clk`` where ``in_valid`` and
+``in_ready`` are both high. ``in_ready`` is registered and does not depend on
+``in_valid``. It is forced low, without waiting for a clock edge, while
+``rst_n`` is low, so no beat is accepted on the edge that starts a core reset.
+
+Beats are numbered from the start beat (zero unless set by ``START_BEAT``)
+and the beat number has 36 bits. The stream position of byte k of beat b is
+``16*b + k`` modulo 2\ :sup:`40`. Positions, locations and distances are all
+taken modulo 2\ :sup:`40` (distances are never ambiguous, because every
+source the block reports lies within 2\ :sup:`32` blocks of the current
+position).
+
+``in_ready`` falls when the sweep runs, or when the candidate FIFO has fewer
+than 14 free entries. With L = 8 it is also low in every second cycle after an
+accepted beat, so the block accepts at most one beat in two cycles.
+
+The pin order of the stream is that of the abutting staging buffer. From west
+to east along the south edge: ``in_data[0]`` to ``in_data[127]``, then
+``in_valid`` and ``in_ready``, then ``clk`` and ``rst_n`` at the middle of the
+edge.
+
+
+Record stream
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``rec_valid``
+     - out
+     - A record is offered.
+   * - ``rec_data[127:0]``
+     - out
+     - The record.
+   * - ``rec_ready``
+     - in
+     - The consumer takes the record on this edge.
+
+A record is transferred on a rising edge of ``clk`` where ``rec_valid`` and
+``rec_ready`` are both high. ``rec_valid`` and ``rec_data`` are registered and
+are held until the transfer. ``rec_valid`` is forced low while ``rst_n`` is
+low.
+
+Candidate records and match records wait in two FIFOs. Each kind leaves in
+the order in which it was issued, and a waiting candidate record always
+leaves before a waiting match record, so the order between the two kinds is
+free. With ``rec_ready`` high, a candidate record therefore never waits.
+
+Pin order, continuing eastward after ``rst_n``: ``rec_ready``, ``rec_valid``,
+then ``rec_data[0]`` to ``rec_data[127]``. This is the order of the abutting
+dedup-table block.
+
+
+Register port
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``reg_req``
+     - in
+     - Request, four-phase.
+   * - ``reg_we``
+     - in
+     - 1 for a write, 0 for a read.
+   * - ``reg_addr[15:0]``
+     - in
+     - Byte address. Bits 1 and 0 are ignored.
+   * - ``reg_wdata[31:0]``
+     - in
+     - Write data.
+   * - ``reg_ack``
+     - out
+     - Acknowledge, four-phase.
+   * - ``reg_rdata[31:0]``
+     - out
+     - Read data, valid while ``reg_ack`` is high.
+
+All of these are timed to ``reg_clk``, with 5 ns each way. An access runs as
+follows.
+
+1. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
+   stable, and holds them stable while ``reg_req`` is high.
+2. The block performs the access exactly once and raises ``reg_ack``. For a
+   read, ``reg_rdata`` is valid from the edge on which ``reg_ack`` rises
+   until ``reg_ack`` falls.
+3. The host lowers ``reg_req``.
+4. The block lowers ``reg_ack``. The host may raise ``reg_req`` again on the
+   edge after it sees ``reg_ack`` low.
+
+An access takes about six ``reg_clk`` cycles from ``reg_req`` to
+``reg_ack``, plus the time the core spends on it. The pin order along the
+north edge, from west to east, is ``reg_clk``, ``reg_rst_n``, ``reg_req``,
+``reg_we``, ``reg_addr[0]`` to ``reg_addr[15]``, ``reg_wdata[0]`` to
+``reg_wdata[31]``, ``reg_ack``, ``reg_rdata[0]`` to ``reg_rdata[31]``.
+
+``reg_ack`` is forced low, without waiting for a clock edge, while
+``reg_rst_n`` is low.
+
+
+Test ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``scan_en``
+     - in
+     - Shift enable. 0 in functional mode.
+   * - ``test_mode``
+     - in
+     - Bypasses the reset synchronizers. 0 in functional mode.
+   * - ``scan_in[47:0]``
+     - in
+     - Chain inputs.
+   * - ``scan_out[47:0]``
+     - out
+     - Chain outputs.
+
+Chains 8s to 8s+7 run through slice s. Chains 32 to 46 are the top's own
+chains on ``clk``, and chain 47 is the top's chain on ``reg_clk``. In
+functional mode both test inputs are held at 0 and ``scan_out`` has no
+meaning. The test ports sit on the north edge, east of the register port.
+
+
+Fingerprint
+-----------
+
+The fingerprint of the window that ends at position p is the 64-byte window
+read as a polynomial over GF(2), reduced modulo
+
+   P(x) = x\ :sup:`64` + the polynomial whose coefficients are the bits of
+   ``64'h9E37_79B9_7F4A_7C23`` (bit i is the coefficient of x\ :sup:`i`).
+
+Byte ``v`` at position q contributes ``v(x) * x^(8*(p-q))``, where bit i of
+the byte is the coefficient of x\ :sup:`i` in ``v(x)``. So the newest byte is
+the least significant and the oldest byte, at p-63, is multiplied by
+x\ :sup:`504`. Bit i of the 64-bit fingerprint ``fp`` is the coefficient of
+x\ :sup:`i` of the remainder. P(x) is irreducible.
+
+A window is complete when all its 64 bytes were accepted after the last core
+reset. Only complete windows are probed or inserted. After a core reset the
+first complete window is the one that ends at the 64th byte accepted.
+
+Example: a window of 64 zero bytes has ``fp = 0``. A window whose newest byte
+is 8'h01 and whose other bytes are zero has ``fp = 1``.
+
+
+Index
+-----
+
+The index has four slices, each of 16 banks of 256 buckets, and a bucket holds
+two entries. A fingerprint selects its place by these fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits of ``fp``
+   * - slice
+     - ``fp[1:0]``
+   * - bank
+     - ``fp[5:2]``
+   * - bucket
+     - ``fp[13:6]``
+   * - tag
+     - ``fp[41:14]``
+
+An entry has 64 bits, and a bucket is one 128-bit SRAM word with entry 0 in
+bits 63 to 0 and entry 1 in bits 127 to 64.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry bits
+     - Field
+   * - 63:36
+     - tag
+   * - 35:4
+     - location, the 256-byte block number ``p[39:8]`` of the indexed window's
+       last byte p
+   * - 3:0
+     - age. 0 marks an empty entry.
+
+Insert. A complete window whose last byte p has ``p mod 256 = 255`` is
+inserted. At L = 16 that is lane 15 of every beat b with ``b mod 16 = 15``.
+The new entry replaces the entry of lower age in its bucket (entry 0 if the
+ages are equal). It gets age 15, and the age of the other entry is lowered by
+one unless it is 0 or 1. So an empty entry is filled first, and after that
+the older entry is replaced.
+
+Probe. Every complete window is probed, the inserted ones too. A probe hits
+when an entry of its bucket has a non-zero age and the probe's tag. If both
+entries hit, the one of higher age (the newer) is reported. A hit reports the
+lane and the entry's location. The source of the hit is the window that ends
+at ``s = 256 * location + 255``, and its distance is ``d = p - s``.
+
+Bank arbitration. Every probe reaches the bank that its fields select, in the
+same cycle as the other probes of its beat. A bank takes one request a cycle:
+
+1. The crossbar grants the insert-flagged request of a beat first, and
+   otherwise the request of the lowest lane. Every other request to that bank
+   in that beat is dropped and counted in the slice's ``CONFLICT_DROPS``.
+2. The insert reads its bucket in the same cycle as the probes of its beat,
+   and writes the new bucket three cycles later. In that cycle the bank does
+   not serve a probe: the probe granted there (which belongs to the beat
+   accepted three cycles after the insert's beat) is dropped and counted in
+   ``INSERT_DROPS``.
+3. A probe of a beat accepted one or two cycles after the insert's beat reads
+   the bucket before the write and sees the old entries. A probe of a beat
+   accepted four or more cycles after it sees the new bucket.
+
+Hit selection. A slice reports at most one hit a cycle, that of the lowest
+lane, and counts the others in its ``HIT_DROPS``. The top takes at most one
+hit a cycle from the four slices, again the lowest lane, and counts the
+others in ``HIT_DROPS`` of the top. A hit that is not dropped is called
+accepted.
+
+No stage stalls. A bank conflict and the two hit drops are the only ways in
+which a probe's result is lost, and each is counted.
+
+
+Candidates, verification and matches
+-----------------------------------
+
+Every accepted hit leaves as a candidate record, except a folded hit (see
+below). With ``rec_ready`` high, the candidate record of a beat's hit is
+offered on ``rec_data`` from the 11th rising edge after the edge on which the
+beat was accepted.
+
+The verify cache holds the newest 64 KB of the stream, in 32-byte rows.
+A hit is verifiable when ``64 <= d <= 61440``. Its candidate record gets one
+of three states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Value
+     - When
+   * - unverified
+     - 0
+     - The hit is not verifiable, verification is disabled (``CONTROL``), or
+       the verify engine is busy with another distance.
+   * - verifying
+     - 1
+     - The verify engine was free and starts on this hit. Match records with
+       this candidate's id follow.
+   * - ahead
+     - 2
+     - The engine runs a match of the same distance and has not yet compared
+       this hit's window. A match record with this id may follow, if the
+       engine restarts from the hit.
+
+A hit is folded when the engine runs a match of the same distance and has
+already compared the hit's whole window with a positive result. A folded hit
+issues no record and is counted in ``FOLDED``.
+
+The verify engine runs one match at a time. For a hit at p with source s and
+distance d it does the following.
+
+1. Window. It compares the 64 bytes from p-63 to p with those from s-63 to s.
+   If any byte differs (a fingerprint collision), it issues a match record
+   of length 0 with end reason *window*, with start position p-63, and is
+   free again. This is counted in ``VERIFY_FAILS``.
+2. Backward. It extends the match backward, byte by byte, while bytes
+   ``p-63-i`` and ``s-63-i`` are equal, for at most 256 bytes (i from 1 to
+   256), and never to a source byte that was accepted before the last core
+   reset.
+3. Forward. It extends the match forward from p+1 as the bytes arrive, while
+   byte ``q`` equals byte ``q-d``.
+
+A match ends at the first byte that differs (end reason *mismatch*), when
+its length reaches 16,384 bytes (*length*), when no beat has been accepted
+for ``IDLE_LIMIT`` cycles and the engine has compared every byte that has
+arrived (*idle*), or when the engine falls more than 96 beats behind the
+newest accepted beat (*lag*). At *length* the engine issues the record and
+continues at once with the next byte on the same distance, as a new record
+with the same id and the continued flag set. At any other end it issues the
+record and is free.
+
+While a match runs, the engine keeps up to eight hits of state *ahead*, in
+the order of their positions. A kept hit is dropped once the engine has
+compared its window, and a new *ahead* hit is not kept while eight are kept.
+If the match ends at a mismatch at position m and a kept hit's window ends
+after m, the engine restarts from the oldest such hit as from a new hit, and
+the records of the restart carry that hit's id. The later kept hits stay
+kept for the restarted match. At any other end the kept hits are dropped.
+Every kept hit has its candidate record already, so no hit goes unreported.
+
+A hit of the running match's distance whose window ends at or before the
+furthest byte that the engine has compared, but does not lie wholly in the
+matched range, is issued as *unverified*.
+
+Records are never lost to back-pressure. The candidate FIFO holds 24 records
+and ``in_ready`` falls while fewer than 14 entries are free, which covers the
+candidates of the beats still in flight. The match FIFO holds 8 records, and
+the engine waits while it is full.
+
+Example. A 4 KB block is sent at position 0 and again at position 8192, with
+the bytes 8192+1100 to 8192+1107 changed. The first indexed window of the
+copy ends at 8192+255 and gives a verifying candidate at distance 8192. The
+match runs back to 8192 (start) and forward to 8192+1099, and ends with
+reason *mismatch* at 8192+1100. The hits at 8192+1279 and later arrive
+before the engine reaches them and are issued as *ahead* candidates. The
+engine restarts from the oldest kept hit after the mismatch, the one at
+8192+1279, extends it backward to 8192+1108, and the second match ends at
+8192+4095 with reason *mismatch* (or *idle*, if the stream stops there).
+
+
+Record formats
+--------------
+
+Unused bits are 0. Bit 127 is the most significant.
+
+Candidate record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 127:124
+     - kind, 4'b0001
+   * - 123:122
+     - state: 0 unverified, 1 verifying, 2 ahead
+   * - 121:118
+     - lane of the hit
+   * - 111:96
+     - id, the number of candidate records issued since the last core reset,
+       modulo 2\ :sup:`16` (the first is 0)
+   * - 95:56
+     - position p of the probed window's last byte
+   * - 31:0
+     - location of the hit's entry
+
+Match record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 127:124
+     - kind, 4'b0010
+   * - 123:121
+     - end reason: 0 mismatch, 1 length, 2 idle, 3 window, 4 lag
+   * - 120
+     - continued: this record continues the previous one at the same
+       distance
+   * - 111:96
+     - id of the candidate that the verification started from
+   * - 95:56
+     - start position, the first matching byte on the new side
+   * - 55:40
+     - distance d
+   * - 15:0
+     - length in bytes, 0 to 16,384
+
+A match record covers the bytes from start to start + length - 1, and each of
+them equals the byte d positions earlier.
+
+
+Register map
+------------
+
+Registers are 32 bits wide. Addresses are byte addresses. A read of an
+address that is not listed returns 0, and a write to it is ignored, but it is
+acknowledged like any other access. Reset values are those after a core
+reset.
+
+Top registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 16'h0000
+     - ``ID``
+     - RO
+     - 32'h4C52_4D10
+     - Bits 7 to 0 give L.
+   * - 16'h0004
+     - ``CONTROL``
+     - RW
+     - 1
+     - Bit 0: verification enabled.
+   * - 16'h0008
+     - ``IDLE_LIMIT``
+     - RW
+     - 64
+     - Bits 15 to 0: idle cycles that end a match. 0 acts as 1.
+   * - 16'h000C
+     - ``STATUS``
+     - RO
+     - 0
+     - Bit 0: the engine runs a match. Bit 1: the record FIFO holds a record.
+   * - 16'h0010
+     - ``START_BEAT_LO``
+     - RW
+     - 0
+     - Bits 31 to 0 of the number of the next beat.
+   * - 16'h0014
+     - ``START_BEAT_HI``
+     - RW
+     - 0
+     - Bits 3 to 0: bits 35 to 32 of the number of the next beat.
+   * - 16'h0020
+     - ``BEATS``
+     - RW
+     - 0
+     - Beats accepted.
+   * - 16'h0024
+     - ``CANDIDATES``
+     - RW
+     - 0
+     - Candidate records issued.
+   * - 16'h0028
+     - ``MATCHES``
+     - RW
+     - 0
+     - Match records issued, of length 0 too.
+   * - 16'h002C
+     - ``MATCH_BYTES``
+     - RW
+     - 0
+     - Sum of the lengths of the match records.
+   * - 16'h0030
+     - ``HIT_DROPS``
+     - RW
+     - 0
+     - Hits dropped by the top's hit selection.
+   * - 16'h0034
+     - ``FOLDED``
+     - RW
+     - 0
+     - Hits folded into a running match.
+   * - 16'h0038
+     - ``VERIFY_FAILS``
+     - RW
+     - 0
+     - Match records with end reason *window*.
+
+``START_BEAT_LO`` and ``START_BEAT_HI`` read the number of the next beat. A
+write to them takes effect only while no beat has been accepted since the
+last core reset, and is ignored afterwards.
+
+Slice registers, at ``16'h1000 + 16'h0100 * s`` plus the offset, for slice s
+from 0 to 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 8'h00
+     - ``SLICE_ID``
+     - RO
+     - s
+     - The slice's number.
+   * - 8'h04
+     - ``PROBES``
+     - RW
+     - 0
+     - Probes that selected this slice, the inserts and the dropped ones
+       too.
+   * - 8'h08
+     - ``INSERTS``
+     - RW
+     - 0
+     - Buckets written by inserts.
+   * - 8'h0C
+     - ``CONFLICT_DROPS``
+     - RW
+     - 0
+     - Requests dropped by the crossbar.
+   * - 8'h10
+     - ``INSERT_DROPS``
+     - RW
+     - 0
+     - Probes dropped for an insert's write.
+   * - 8'h14
+     - ``HITS``
+     - RW
+     - 0
+     - Probes that hit in this slice's banks.
+   * - 8'h18
+     - ``HIT_DROPS``
+     - RW
+     - 0
+     - Hits dropped by the slice's hit selection.
+
+Every counter is 32 bits and wraps. A counter counts an event in the cycle of
+the event, and ``HITS`` and ``HIT_DROPS`` of a slice count a probe at most
+once. The sum of the four slices' ``PROBES`` is the number of complete
+windows.
+
+
+When requests meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two lanes of one beat select one bank
+     - The insert-flagged lane wins, else the lower lane. The other is
+       dropped and counted in ``CONFLICT_DROPS``.
+   * - An insert-flagged request and a probe of the same beat, one bank
+     - The insert wins and the probe is dropped as above.
+   * - The pending insert and a probe, one bank, one cycle
+     - The insert is written and the probe is dropped, counted in
+       ``INSERT_DROPS``.
+   * - A probe reads a bucket before its insert is written
+     - The probe sees the old entries (beats one or two cycles after the
+       insert's beat).
+   * - Verify-cache read and write
+     - Rows are written in even cycles and read in odd cycles, so a read and
+       a write never meet on one macro.
+   * - Delay-line read and write of one beat
+     - The delay line has separate read and write ports. A beat is read only
+       after it has been written.
+   * - A register write and a counter update, one cycle
+     - The write wins. The event of that cycle is not counted.
+   * - A register read and a counter update, one cycle
+     - The read returns the value before the update.
+   * - Two hits of one bucket
+     - The newer entry, by age, is reported.
+   * - A candidate record and a match record both waiting
+     - The candidate record leaves first.
+
+
+Resets of one domain
+--------------------
+
+A core reset alone (``rst_n``) clears the pipeline, the beat number, the
+counters, the configuration registers and the record FIFOs, and starts the
+index sweep. Records in the FIFO are lost. The contents of the verify cache
+and the delay line are not cleared, but no later match reads data from before
+the reset. The register port is not reset. An access that the core has seen
+waits until the sweep ends and is then performed, after the reset has cleared
+the registers, so a write made that way survives.
+
+A register-port reset alone (``reg_rst_n``) clears the handshake of both
+domains and leaves every core register as it is. An access whose request the
+core has seen is still performed exactly once, but it gets no acknowledge.
+An access that the core had not seen is not performed. The port takes no new
+request until the access in progress has been performed.
+
+If both resets are asserted together, an access in progress is dropped.
+
+The outcomes at each phase of an access:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Phase of the access
+     - Outcome
+   * - ``rst_n``
+     - ``reg_req`` high, not yet seen by the core
+     - Performed after the sweep, then acknowledged.
+   * - ``rst_n``
+     - Seen, not yet performed
+     - Performed after the sweep, then acknowledged.
+   * - ``rst_n``
+     - Performed, ``reg_ack`` high or rising
+     - Not repeated. ``reg_ack`` and ``reg_rdata`` stay as they are. A
+       write was made before the reset, which then cleared it.
+   * - ``rst_n``
+     - ``reg_req`` low, ``reg_ack`` still high
+     - ``reg_ack`` falls as usual.
+   * - ``reg_rst_n``
+     - ``reg_req`` high, not yet seen by the core
+     - Not performed, no acknowledge.
+   * - ``reg_rst_n``
+     - Seen, not yet performed
+     - Performed once, no acknowledge.
+   * - ``reg_rst_n``
+     - Performed, ``reg_ack`` high
+     - ``reg_ack`` falls at once. Not repeated.
+   * - ``reg_rst_n``
+     - ``reg_req`` low, ``reg_ack`` still high
+     - ``reg_ack`` falls at once.
+
+After either reset ends, an access that starts in the first cycle in which
+the port is ready is performed and acknowledged normally. An access made
+while the core is in reset or sweeping waits and is performed when the sweep
+ends.
+
+
+Slice ports
+-----------
+
+The slice is placed four times. Its ports are timed to ``clk`` alone, and
+every input is registered at the slice's pin edge and every output comes
+from a register, except ``clk``, ``rst_n``, the test inputs and
+``slice_id``. Lane j of the block is computed by slice ``j / 4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - Core clock. Reset, already synchronous to ``clk``.
+   * - ``slice_id[1:0]``
+     - in
+     - The slice's number, tied at the top.
+   * - ``beat_valid``, ``beat_data[127:0]``
+     - in
+     - The accepted beat, one cycle after acceptance.
+   * - ``own_valid``, ``own_fp[167:0]``
+     - out
+     - Fingerprint bits 41 to 0 of the slice's lanes, lane ``4s+m`` in bits
+       ``42m+41`` to ``42m``.
+   * - ``all_valid``, ``all_fp[671:0]``, ``all_insert[15:0]``,
+       ``all_location[31:0]``
+     - in
+     - All L fingerprints (lane j in bits ``42j+41`` to ``42j``), the
+       insert flags and the insert's location.
+   * - ``hit_valid``, ``hit_lane[3:0]``, ``hit_location[31:0]``
+     - out
+     - The slice's selected hit.
+   * - ``csr_valid``, ``csr_write``, ``csr_addr[7:0]``,
+       ``csr_wdata[31:0]``
+     - in
+     - Register bus request, held until ``csr_ready``.
+   * - ``csr_ready``, ``csr_rdata[31:0]``
+     - out
+     - High for one cycle when the access is done, with read data.
+   * - ``scan_en``, ``test_mode``, ``scan_in[7:0]``
+     - in
+     - Test.
+   * - ``scan_out[7:0]``
+     - out
+     - Test.
+
+The top raises ``csr_valid`` with the other request fields and holds them
+until the edge on which it sees ``csr_ready`` high. The slice performs the
+access once, on the first edge on which it sees ``csr_valid`` high, and
+raises ``csr_ready`` for exactly one cycle on the next edge, with
+``csr_rdata`` valid in that cycle. The slice performs no access in the cycle
+in which ``csr_ready`` is high.
