@@ -1,0 +1,213 @@
+Neligh-LRM design review
+========================
+
+The plan of Neligh-LRM was reviewed against the specification before design
+work began. Each fault below was shown with a concrete case worked through the
+plan, and the plan or the Neligh-LRM interface was then fixed. The table gives
+the failing case, its severity, the fix and the test or run that covers it. A
+test is named by its run (``+test=NAME``), and the table records coverage, not
+results.
+
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The insert-flagged fingerprint competed in its bank as an ordinary
+       probe. On random data another of the 15 lanes selects the same slice
+       and bank 21% of the time, and the lowest-lane rule made lane 15, the
+       insert lane, lose. In a run of one byte value all lanes select one
+       bank. No window of the run was then indexed, and a repeat of 320 to 574
+       bytes that holds only that window was missed for good.
+     - serious
+     - The crossbar grants the insert-flagged request first in its bank and
+       counts the probe that it displaces.
+     - test: conflicts
+   * - 2
+     - A hit on the distance of the running match was dropped. A 4 KB block
+       repeated 8 KB later, with bytes 1100 to 1107 changed and new data from
+       byte 1450, stopped the engine at 1100, and the hit of the window that
+       ends at 1279 was already gone. Bytes 1108 to 1449 were never reported.
+     - serious
+     - Hits on the running distance are folded into the match. The engine
+       keeps the last folded hit and restarts from it if the match ends before
+       that window. Case 14 replaced this rule.
+     - test: repeats
+   * - 3
+     - A hit in the verify cache produced no record until its extension ended,
+       about 270 cycles for a 4 KB repeat. The latency limit of 12 cycles held
+       only for hits outside the cache.
+     - serious
+     - Each accepted hit leaves as a candidate record within 12 cycles, marked
+       as verifying when the engine takes it. The match record follows.
+     - test: workload, test: repeats
+   * - 4
+     - A bank request register that was clock-gated on a new request kept its
+       last request, valid bit included, for 3.5 cycles on average. Hits were
+       then repeated with wrong positions, and inserts were written again and
+       evicted the other entry of the bucket.
+     - serious
+     - Valid bits are not gated. Only the payload flops are gated on a new
+       request.
+     - test: gaps
+   * - 5
+     - A match ended only at a mismatch. A host that sends a repeated chunk
+       and then stops waits indefinitely for the record. Ending at the newest
+       byte instead would cut long repeats at L = 8 into pieces of about 500
+       bytes, and a run of zeros would overflow a byte count after 4 GiB.
+     - serious
+     - A match also ends at a maximum length, where the next record continues
+       it, and after a set number of cycles without a beat (``IDLE_LIMIT``). A
+       long repeat can leave as consecutive matches.
+     - test: idle
+   * - 6
+     - The wait count of the ECO could land on a clock leaf that is enabled
+       only when an insert loads. In the ECO revision a run of one byte value
+       sends all lanes to one bank, the count never advances, the probe always
+       wins and no insert is written for the whole run.
+     - serious
+     - The base revision keeps an ungated clock leaf among the arbiters, which
+       clocks the pending-insert valid bit, and the flops of the ECO join it.
+     - test: conflicts on the ECO revision, and the ECO report, which names
+       the leaf
+   * - 7
+     - The register handshake raced each reset. A write raised just before
+       ``reg_rst_n`` could still land in the core, and a core reset 2 ns after
+       the acknowledge gave ``reg_ack`` for a write that the reset then
+       cleared, in about one case in four.
+     - serious
+     - The core half of the handshake is reset only by ``reg_rst_n`` brought
+       into ``clk``. A core reset holds a pending access until the index sweep
+       ends and then performs it. An access that the core has seen is
+       performed once.
+     - test: core_reset, test: reg_reset
+   * - 8
+     - A beat was accepted on the edge that starts a core reset, because the
+       synchronized reset acts one edge late. A match after the reset could
+       then extend backward into cache rows that the new stream had not
+       written.
+     - serious
+     - ``in_ready``, ``rec_valid`` and ``reg_ack`` are forced low by the
+       asynchronously asserted reset. Backward extension stops at position 0,
+       which case 16 changed to the start of the data after the last core
+       reset.
+     - test: core_reset
+   * - 9
+     - The insert was to be written at cycle 8. Selecting the word of the
+       bank, choosing the victim and merging the entry after a 240 ps SRAM
+       read, then carrying the word up to 285 um, came to about 90 ps over the
+       cycle even in SLVT.
+     - serious
+     - The raw bucket is registered at cycle 8, the built bucket at cycle 9,
+       and the write follows at cycle 10. The wait of the ECO counts from
+       there.
+     - placed timing at SS
+   * - 10
+     - The crossbar in one stage (lane decode, a 16-way priority, a 16:1 mux
+       of 42 bits and 240 um of wire) closed only in SLVT, about 11,000 cells
+       of it, against the cap of 28% of cells.
+     - serious
+     - The grant is registered in the band at cycle 5 and the request in the
+       channel at cycle 6. The candidate now leaves at cycle 11.
+     - placed timing at SS, SLVT share
+   * - 11
+     - The band of 38 um held the lanes (about 32,000 XOR2), the crossbar, the
+       slice master and all 1,150 pins. It was 72% full before taps and the
+       clock tree, while the channels were near 8%.
+     - serious
+     - A strip about 52 um wide along the pin edge holds the pins, the lanes
+       and the front of the crossbar. The channels narrow to about 20 um.
+     - placement density and congestion
+   * - 12
+     - Each fakeram input needs 50 ps of hold, about 11,000 buffers a slice
+       and 12,000 at the top. That alone took a slice from 56% to 57% and the
+       block well past 290,000 placed cells.
+     - serious
+     - The SRAM clock pins are taken early from the tree to cut the hold
+       buffers. The outline is sized for 56% at routing, with hold buffers and
+       growth counted, and L is chosen against the estimated placed count.
+     - cell count at first synthesis, hold at FF after the tree
+   * - 13
+     - The die estimate of 660 x 434 um was 1.521:1, and the widths already
+       came to 652 um before any margin.
+     - serious
+     - The die is 663 x 442 um, 1.5:1, with its margins stated. The spine is
+       the placement region of the top and not a channel between slices, so
+       the limit of 12 um does not apply to it.
+     - floorplan check in CI
+
+
+Later cases
+-----------
+
+A later reading of the plan, with the interface in hand, found six more cases.
+The interface or the plan now settles each of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - The engine kept only the last hit that it had folded. When a later fold
+       replaced an earlier one and the match then ended between them, a repeat
+       of 320 bytes around the earlier hit was left with no record.
+     - serious
+     - A hit is folded only when the engine has already compared its window.
+       Other hits on the running distance leave at once as *ahead* candidates,
+       and the engine keeps up to eight of them for a restart.
+     - test: restart
+   * - 15
+     - The IR-drop analysis of the top put no load on the four slices, whose
+       SRAMs alone draw 192 mW.
+     - serious
+     - The IR analysis of the top loads the supply pins of each slice with the
+       signed-off power of that slice, SRAMs included. A run without a slice
+       load fails.
+     - the static IR run of the top (not built yet)
+   * - 16
+     - Stream positions wrap after 2\ :sup:`40` bytes, which is 49 s at 22.4
+       GB/s, and the plan did not say what positions, distances and the stop
+       of backward extension at position 0 mean after the wrap.
+     - serious
+     - Positions, locations and distances are taken modulo 2\ :sup:`40`.
+       Backward extension stops at data from before the last core reset rather
+       than at position 0.
+     - test: wrap
+   * - 17
+     - A verifying candidate whose window comparison failed (a fingerprint
+       collision) got no match record, and a consumer waiting for the match of
+       that id could wait indefinitely.
+     - serious
+     - The engine issues a match record of length 0 with end reason *window*
+       and the id of the candidate.
+     - test: collision
+   * - 18
+     - A register-port reset could cancel an access that the core had already
+       seen, so whether a write took effect depended on the timing of the
+       reset.
+     - serious
+     - The access is copied into core registers when the core sees it and
+       completes without an acknowledge. The port takes no new request until
+       it has.
+     - test: reg_reset
+   * - 19
+     - When both entries of a bucket matched, the plan did not say which
+       location is reported. The older one can lie outside the verify cache
+       and leave a repeat unverified.
+     - minor
+     - The newer entry, by age, is reported.
+     - test: aligned

@@ -1,0 +1,1068 @@
+Neligh-LRM plan
+===============
+
+Neligh-LRM is the long-range match engine of a deduplicating storage
+controller. It takes a byte stream of 16-byte beats at one beat a cycle (22.4
+GB/s at 1.4 GHz), computes a 64-bit Rabin fingerprint of the 64-byte window
+that ends at each byte offset, and probes an index of earlier windows with
+each fingerprint. One window in 256 bytes is also inserted into the index. A
+hit whose source is still in the verify cache is compared byte by byte and
+extended, and leaves as a verified match. Any other hit leaves as an
+unverified candidate. Because one window in 256 bytes is indexed, a repeat of
+320 bytes or more always contains an indexed window and is found unless its
+probe loses a bank conflict.
+
+The block is built in ASAP7 as a hierarchy of two levels. ``lrm_slice`` is
+hardened once and placed four times. ``lrm_top`` holds the four slices, ten
+SRAM macros and about 30,000 cells of logic. The RTL is SystemVerilog, one
+module per file, with SRAMs, clock gates and synchronizers behind wrappers
+(``lrm_sram_index``, ``lrm_sram_cache``, ``lrm_sram_delay``,
+``lrm_clock_gate``, ``lrm_sync`` and ``lrm_reset_sync``).
+
+What is seen at the ports, the register map, the record formats and the index
+and verify rules are given in the Neligh-LRM interface, and this plan names
+the section where a rule is needed.
+
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Name
+     - Value
+     - Notes
+   * - ``LANES`` (L)
+     - 16
+     - Fingerprints per cycle over the whole block, L/4 in each slice. The
+       specification accepts 8 to 16. The RTL keeps L as a parameter, and the
+       design is built and tested at 16.
+   * - ``SLICES``
+     - 4
+     - Slice s computes lanes 4s to 4s+3 and holds a quarter of the index.
+   * - ``FP_BITS``
+     - 42
+     - Fingerprint bits that leave a slice. The lane keeps all 64.
+   * - ``TAG_BITS``, ``LOCATION_BITS``
+     - 28, 32
+     - Fields of an index entry, with a 4-bit age.
+   * - ``BEAT_BITS``, ``POSITION_BITS``
+     - 36, 40
+     - Beat number and stream position.
+   * - ``FP_POLY``
+     - ``64'h9E37_79B9_7F4A_7C23``
+     - The field polynomial without its x\ :sup:`64` term.
+
+All of these are in the package ``lrm_pkg``. The polynomial, the bit order of
+the fingerprint and the index fields are given in the Fingerprint and Index
+sections of the Neligh-LRM interface.
+
+
+Units
+-----
+
+The slice, hardest unit first:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Unit
+     - What it does
+   * - ``lrm_slice_master``
+     - One arbiter per bank. In each cycle it gives each SRAM either the
+       waiting request of its bank or the pending insert, and counts the probe
+       that an insert displaces. It registers the raw bucket of an insert,
+       builds the new bucket and holds it as the one pending insert of the
+       slice. After a core reset it clears the 16 banks. The ECO changes this
+       unit alone.
+   * - ``lrm_crossbar``
+     - Takes the L exchanged fingerprints, keeps those that select this slice,
+       and grants each bank one of them (the insert-flagged request first,
+       then the lowest lane). The grant is registered in the band and the
+       winning request is routed to the request register of the bank in the
+       next cycle. Losers are dropped and counted.
+   * - ``lrm_fp_lane``
+     - The rolling fingerprint of one lane, a one-cycle loop (see `Fingerprint
+       lanes`_). Four in each slice.
+   * - ``lrm_beat_history``
+     - The beat register at the pin edge and the earlier beats that the lanes
+       need for their leaving bytes.
+   * - ``lrm_bank``
+     - The SRAM wrapper of one bank, the request register, the tag compare of
+       both entries and the hit register. Sixteen in each slice.
+   * - ``lrm_hit_select``
+     - Picks one hit a cycle from the 16 banks for the hit port, the lowest
+       lane first, and counts the rest.
+   * - ``lrm_slice_csr``
+     - Registers and counters of the slice, on the register bus from the top.
+
+The top:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Unit
+     - What it does
+   * - ``lrm_verify``
+     - The verify engine. It compares the 64-byte window of a hit with its
+       source, extends the match backward and then forward at stream rate,
+       keeps the hits that arrive ahead of it on its distance, and issues
+       match records (see `Verify and extend`_).
+   * - ``lrm_candidate``
+     - Takes at most one hit a cycle from the four slices, works out its
+       position and distance, and issues its candidate record with the state
+       that depends on the progress of the verify engine. A hit that the
+       engine has already covered is folded and issues no record.
+   * - ``lrm_exchange``
+     - Collects the slices' fingerprints, adds the insert flag and location,
+       and sends all L fingerprints to the four slices.
+   * - ``lrm_insert_gen``
+     - Marks the lane whose position is 255 mod 256 for insertion and supplies
+       its location.
+   * - ``lrm_ingress``
+     - The input register and ``in_ready``, beat numbering, the fan-out of
+       each beat to the slices, and the writes of the delay line and the
+       verify cache.
+   * - ``lrm_record``
+     - The candidate and match FIFOs and the record stream.
+   * - ``lrm_regs``
+     - The register port and its crossing into ``clk``, the registers and
+       counters of the top, and the register bus to the slices.
+
+
+Pipeline
+--------
+
+The table gives the register that captures each stage at L = 16. Cycle 0 is
+the edge on which a beat is accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 56 26
+
+   * - Cycle
+     - Level
+     - Register
+     - Unit
+   * - 0
+     - top
+     - Input register at the south edge
+     - ``lrm_ingress``
+   * - 1
+     - slice
+     - Beat register at the pin edge
+     - ``lrm_beat_history``
+   * - 2
+     - slice
+     - Fingerprint register, the one-cycle loop
+     - ``lrm_fp_lane``
+   * - 3
+     - top
+     - Exchange register, with the insert flag
+     - ``lrm_exchange``
+   * - 4
+     - slice
+     - Exchange register at the pin edge
+     - ``lrm_crossbar``
+   * - 5
+     - slice
+     - Grant register in the band (which lane won each bank)
+     - ``lrm_crossbar``
+   * - 6
+     - slice
+     - Bank request register in the channel of its bank
+     - ``lrm_bank``
+   * - 7
+     - slice
+     - SRAM, which takes its address from the request register
+     - ``lrm_slice_master``
+   * - 8
+     - slice
+     - Hit register in the channel, and the raw bucket of an insert
+     - ``lrm_bank``, ``lrm_slice_master``
+   * - 9
+     - slice
+     - Slice hit port register, and the built bucket as the pending insert
+     - ``lrm_hit_select``, ``lrm_slice_master``
+   * - 10
+     - top
+     - Candidate register
+     - ``lrm_candidate``
+   * - 11
+     - top
+     - Record output register (``rec_valid``)
+     - ``lrm_record``
+
+So a candidate record is offered from edge 11 after its beat, one cycle inside
+the specification's limit of 12. The crossbar takes two stages because a
+16-way priority and a 16:1 mux of 42 bits, followed by up to 240 um of wire,
+do not close in one cycle without SLVT cells.
+
+No stage stalls. The result of a probe is lost only to a bank conflict, to the
+write of an insert, or to one of the two hit selections, and each of these is
+counted (the Index section of the Neligh-LRM interface).
+
+An insert-flagged request reads its bucket at cycle 7 like any probe. The raw
+bucket is registered at cycle 8 and the built bucket at cycle 9, and in the
+base revision the write follows at cycle 10, when the pending insert takes its
+bank. The probe that sits in the request register of that bank at cycle 10
+(from the beat accepted three cycles after the beat of the insert) is dropped.
+The ECO lets that probe win unless the insert has already waited two cycles.
+In the ECO revision the write therefore lands at cycle 12 at the latest. With
+one insert in 16 beats, one pending insert a slice is enough in both
+revisions.
+
+Each accepted hit that is not folded leaves as a candidate record at cycle 11,
+including the hits that go to the verify engine. Match records follow when
+each match ends, and they wait behind candidate records (the Record stream
+section of the interface). While ``rec_ready`` is low the FIFOs fill and
+``in_ready`` falls, so no record is lost to back-pressure.
+
+
+Fingerprint lanes
+-----------------
+
+Lane j of the block gives, for each beat b, the fingerprint of the window that
+ends at p = 16b + j. From one beat to the next the window moves by 16 bytes,
+and the lane updates its 64-bit state as
+
+``fp(t) = M fp(t-1) xor A e(t) xor B l(t)``
+
+where all terms are over GF(2) and reduced modulo the P(x) of the interface.
+
+* M multiplies by x\ :sup:`128` mod P(x), which moves the weights of the old
+  window on by 16 bytes.
+* ``e(t)`` holds the 16 entering bytes p-15 to p, and A weights byte p-i
+  by x\ :sup:`8i` (i from 0 to 15).
+* ``l(t)`` holds the 16 leaving bytes p-79 to p-64, and B weights byte p-i
+  by x\ :sup:`8i` (i from 64 to 79). These are the weights that M has
+  given them, and since addition in GF(2) is XOR, adding their terms again
+  removes them from the window.
+
+For lane j the entering bytes come from beats b and b-1, and the leaving bytes
+from beats b-4 and b-5. ``lrm_beat_history`` holds those beats. M, A and B are
+computed from ``FP_POLY`` at elaboration rather than typed in. The state and
+the history are cleared by a core reset. Since a zero byte adds nothing, the
+rolling state then equals the fingerprint of each window that the Fingerprint
+section of the interface calls complete. The lanes and the history are
+clock-gated on ``beat_valid`` and move only when a beat arrives.
+
+We can count the matrices from the polynomial. M has 2,098 ones, A has 2,137
+and B has 4,031, about 8,200 XOR2 for a lane before synthesis shares any
+terms. Each bit of ``M fp(t-1)`` is the XOR of at most 40 state bits (33 on
+average). The loop from the state register back to itself is therefore a tree
+of six XOR2 levels, plus one where the byte terms join. The byte terms are the
+XOR of at most 108 bits, seven levels, and start at the beat register.
+
+The loop cannot be pipelined. ``fp(t)`` needs ``fp(t-1)``, which is made in
+the cycle before, and a new beat arrives in each cycle. A register inside the
+loop would deliver ``fp(t-1)`` one cycle late, and the recurrence would no
+longer hold. A two-cycle form (``fp(t)`` from ``fp(t-2)`` through M squared,
+with two interleaved states) is possible in principle but adds another 64 by
+64 product to each lane. We close the loop in one cycle instead and keep it
+short. The byte terms do not depend on the state. If the path from the beat
+register proves long, they can be registered one cycle earlier, at the cost of
+one cycle of candidate latency (12, on the limit).
+
+
+Index and bank arbitration
+--------------------------
+
+The index has 4 slices of 16 banks, each bank a 256 by 128 SRAM of buckets
+with two 64-bit entries. Fields of the fingerprint pick the slice, the bank
+and the bucket, and the rest of its 42 bits is the tag. The fields, the entry
+format, replacement and ages are given in the Index section of the Neligh-LRM
+interface.
+
+The 16 fingerprints of a beat reach all four slices at cycle 4. In each slice
+the crossbar keeps the ones whose slice field matches, decodes their bank
+fields and grants each bank one request in the order that the Index section
+gives. The insert-flagged request comes first so that an indexed window is
+written even when all lanes fall into one bank, as they do in a run of one
+byte value. On random data 16 fingerprints spread over 64 banks leave on
+average 14.3 banks busy, and about 11% of probes are dropped. A repeat of 320
+bytes or more holds at least one indexed window, and a longer repeat gives
+more chances for one of its probes to win.
+
+The arbiter of each bank drives the SRAM from the request register at cycle 7.
+Both entries of the bucket are compared in the channel, and the hit register
+holds the lane and the location of the entry that hit. The 16 banks' hits meet
+in ``lrm_hit_select``, which passes one a cycle to the hit port. The top takes
+one hit a cycle from the four slices. The order of these selections and the
+counters are given in the Index section and the When requests meet section of
+the interface.
+
+
+Verify and extend
+-----------------
+
+The verify engine in ``lrm_verify`` runs one match at a time. It reads the new
+side of a comparison from the delay line, which holds the newest 128 beats,
+and the source side from the verify cache, which holds the newest 64 KB in
+32-byte rows. The states of candidate records, the ends of a match, the kept
+hits and the restart rule are given in the Candidates, verification and
+matches section of the Neligh-LRM interface.
+
+The source side is aligned to cache rows. An indexed window ends at
+``s = 256*location+255``, and its source window covers bytes
+``256*location+192`` to ``256*location+255``, which are rows
+``8*location+6`` and ``8*location+7``. The backward reach of 256 bytes is
+rows ``8*location-2`` to ``8*location+5``, and forward extension carries on
+from row ``8*location+8``. A comparison therefore does not split a source
+row. The new side is not aligned, because a hit can come from any lane. For a
+source row, the new-side bytes lie d bytes later and span two or three beats.
+The engine keeps the previous beat and shifts the new side by d mod 16 bytes
+before a 32-byte compare. The first differing byte comes from a priority
+encoder over the 32 equality bits.
+
+The engine works in slots of two cycles. In each slot it reads one source row
+from the cache and two beats from the delay line (one read a cycle), and
+compares 32 bytes, which is the stream rate of 16 bytes a cycle. Because the
+cache macros have one port, the ingress writes a packed row (beats 2k and
+2k+1) in even cycles and the engine reads in odd cycles. A write and a read
+then do not meet on one macro. The window takes two slots and the backward
+reach at most eight more.
+
+Take the example of the Candidates, verification and matches section, a 4 KB
+block sent at position 0 and again at 8192. The first indexed window of the
+copy ends at 8192 + 255 and its entry has location 0. The engine compares
+source rows 6 and 7 against the new bytes 8192 + 192 to 8192 + 255. Going
+backward it reads rows 5 down to 0 and stops at position 0, the first byte
+accepted after reset. The match therefore starts at 8192. It then reads row 8
+onward as the new beats arrive.
+
+The limits fit together as follows. The delay line holds 128 beats. At the lag
+limit of the interface (96 beats) the engine may still need 20 beats for a
+window and its backward reach and one beat for alignment, 117 beats in all. On
+the source side the oldest byte read lies at most 61,440 + 319 + 1,536 + 32 =
+63,327 bytes behind the newest byte (distance, window and reach, lag, and one
+row), within the 65,536 bytes of the cache. The lower bound of 64 bytes on a
+verifiable distance also means that a source row has been written before the
+engine reads it.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 13 7 12 36
+
+   * - Use
+     - Macro
+     - Size (um)
+     - Count
+     - Level
+     - Organisation
+   * - Index banks
+     - ``fakeram_256x128``
+     - 16.72 x 84
+     - 64
+     - slice, 16 each
+     - One bucket of two 64-bit entries per word. Instance
+       ``gen_bank[N].u_bank.u_sram.u_ram``.
+   * - Verify cache
+     - ``fakeram7_256x256``
+     - 33.25 x 84
+     - 8
+     - top
+     - 64 KB in 32-byte rows. Row k is in macro k mod 8 at word (k / 8) mod
+       256. Instances ``gen_cache[N].u_cache.u_ram``.
+   * - Delay line
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 2
+     - top
+     - 1R1W, side by side, 128 beats of 128 bits. Beat b is at word b mod 128.
+       Instances ``u_delay.gen_half[N].u_ram``.
+
+The two fakerams have a single port. The regfile has separate read and write
+ports and a bit mask, and the model shipped with the kit has the wrong ports.
+The project writes its own model for it in ``models/``. All three macros have
+typical Liberty views only. Sign-off derates them by 10%, and figures that
+rest on them are estimates. The read takes 218 ps from the clock in the
+typical view, and each input has a 50 ps setup and a 50 ps hold requirement.
+
+After a core reset the slice master clears the index banks in a sweep of 256
+cycles, writing zero words, and ``in_ready`` stays low until the sweep has
+ended. The verify cache and the delay line are not cleared. Instead the engine
+never reads data from before the last core reset (see `Verify and extend`_).
+
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 52
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Reaches
+   * - ``clk``
+     - 714 ps
+     - 10 ns
+     - All datapath registers at both levels and all SRAMs.
+   * - ``reg_clk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+     - The register port's half of the handshake only.
+
+At each level the clock tree serves ``clk`` from the clock pin of that level.
+The SRAM clock pins are taken from an earlier point of the tree than the bank
+registers, by about the hold requirement of the SRAM. That skew takes setup
+time from the paths into the SRAMs, which can spare it, and gives it to the
+read path, and it removes most of the hold buffers. The tree of the top must
+bring its registers to the slices' internal insertion delay within about 30
+ps, so that the one-cycle paths between the levels see no large skew. The
+project's flat timing run across both levels decides this.
+
+``rst_n`` resets the core domain and ``reg_rst_n`` the register-port domain.
+Each is asserted asynchronously at its pin, synchronized to its clock by
+``lrm_reset_sync`` and then used synchronously, because the ASAP7 scan flops
+have no reset pin. The synchronizer flops themselves are non-scan flops with
+an asynchronous reset. The top distributes the synchronized core reset to the
+four slices through a register, which lets the top and the slices leave reset
+in the same cycle. ``in_ready``, ``rec_valid`` and ``reg_ack`` are forced low
+by the raw reset pin of the logic behind them, so no transfer is taken on the
+edge that starts a reset.
+
+The register handshake crosses between ``reg_clk`` and ``clk`` as a four-phase
+request and acknowledge through two-flop synchronizers (``lrm_sync``), with
+address, data and write enable held stable by the host while the request is
+high. The core half of the handshake is reset only by ``reg_rst_n`` brought
+into ``clk``. An access that the core has seen is copied into core registers
+and completes even if ``reg_rst_n`` arrives, and the port takes no new request
+until it has. What each reset does at each phase of an access is given in the
+Resets of one domain section of the Neligh-LRM interface. The crossings and
+the reset paths carry bounded delays in the constraints, each with its written
+reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - Normal operation, ``clk`` at 714 ps and ``reg_clk`` at 10 ns.
+   * - ``shift``
+     - 1
+     - 1
+     - Scan shift with both clocks at 10 ns. ``test_mode`` bypasses the reset
+       synchronizers.
+
+
+Ports
+-----
+
+The Neligh-LRM interface has the port tables and the pin order. In outline,
+the top has these interfaces:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 10 36
+
+   * - Interface
+     - Ports
+     - Edge
+     - Budget in ``func``
+   * - Core
+     - ``clk``, ``rst_n``
+     - south
+     - (middle of the edge)
+   * - Data stream
+     - ``in_valid``, ``in_data[127:0]``, ``in_ready``
+     - south
+     - 290 ps both ways
+   * - Record stream
+     - ``rec_ready``, ``rec_valid``, ``rec_data[127:0]``
+     - south
+     - 320 ps both ways
+   * - Register port
+     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``,
+       ``reg_addr[15:0]``, ``reg_wdata[31:0]``, ``reg_ack``,
+       ``reg_rdata[31:0]``
+     - north
+     - 5 ns each way, against ``reg_clk``
+   * - Test
+     - ``scan_en``, ``test_mode``, ``scan_in[47:0]``, ``scan_out[47:0]``
+     - north
+     - In ``shift`` only
+
+That is 262 pins on the south edge and 183 on the north edge. ``in_ready`` and
+``rec_ready`` are held to the budget of their stream.
+
+The ports of the slice fall into these groups (the Slice ports section of the
+interface):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 18 40
+
+   * - Group
+     - In
+     - Out
+     - Notes
+   * - Clock and reset
+     - 2
+     -
+     - ``rst_n`` already synchronous to ``clk``
+   * - Identity
+     - 2
+     -
+     - ``slice_id``, tied at the top
+   * - Beat
+     - 129
+     -
+     - From the input register
+   * - Own fingerprints
+     -
+     - 169
+     - To the exchange
+   * - All fingerprints
+     - 721
+     -
+     - From the exchange, with insert flags and location
+   * - Hit
+     -
+     - 37
+     - To the candidate register
+   * - Register bus
+     - 42
+     - 33
+     - From and to ``lrm_regs``
+   * - Test
+     - 10
+     - 8
+     - Eight chains
+   * - Total
+     - 906
+     - 247
+     - 1,153 pins
+
+Each slice input except the clock, reset, identity and test pins is registered
+at the pin edge, and each output comes from a register. No position crosses
+the slice boundary, because the position of a hit follows from the fixed
+latency.
+
+
+Floorplan
+---------
+
+The die
+~~~~~~~
+
+The die is a 1.5:1 rectangle of 663 x 442 um, first estimated from the slices
+and the spine as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Direction
+     - Contents
+     - Sum
+   * - Across
+     - Two slices of 266 um, a spine of 120 um, margins of 5.5 um
+     - 2 x 266 + 120 + 2 x 5.5 = 663 um
+   * - Up
+     - Two slices of 206 um, a channel of 12 um, margins of 9 um
+     - 2 x 206 + 12 + 2 x 9 = 442 um
+
+The contents come to 652 x 424 um, and the margins take up the rest so that
+the ratio is 1.5 (663 / 442). The four slices sit in the corners. The east
+slices are placed R0 and the west slices MY, so that the pin edge of each
+slice (its west edge) faces the spine. The gap between the north and the south
+slice on each side is a routing channel of 12 um, the specification's limit.
+The spine between the west and east pairs is not a channel. It runs from the
+south edge to the north edge and is the placement region of the top.
+
+::
+
+              north: register port, test ports
+     +-------------+-------+----------+-------+-------------+
+     |             |       | register |       |             |
+     |  NW slice   |       |   port   |       |  NE slice   |
+     |  MY  pins > |       +----------+       | < pins  R0  |
+     |             |       |          |       |             |
+     +-------------+ logic |  verify  | logic +-------------+
+     |   channel   |       |  cache,  |       |   channel   |
+     +-------------+       |  2 x 4   |       +-------------+
+     |             |       |  macros  |       |             |
+     |  SW slice   |       +----------+       |  SE slice   |
+     |  MY  pins > | ingress, delay line,     | < pins  R0  |
+     |             | verify engine, record    |             |
+     +-------------+--------------------------+-------------+
+              south: data stream, record stream
+
+The slice
+~~~~~~~~~
+
+A slice is about 266 x 206 um. Its floorplan follows from the banks.
+
+* Along the pin edge, a strip about 52 um wide and the full slice height holds
+  the pins, the lanes, the beat history and the front of the crossbar (the
+  exchange register of the slice and the bank decode).
+* The 16 banks fill the rest in two rows of eight, north and south, with a
+  band about 38 um tall between them (84 + 38 + 84 = 206 um).
+* In each row the banks form four facing pairs, the left one MY and the right
+  one R0. The fakeram pins sit on the left edge of the macro on M4, and with
+  these orientations the pins of a pair face a channel of about 20 um. Four
+  pairs take 4 x (2 x 16.72 + 20) = 213.8 um, and with the strip the slice is
+  266 um wide.
+* The bank logic of each pair (request register, arbiter, tag compare, hit
+  register and the SRAMs' hold buffers) is placed in its channel and opens
+  onto the band.
+* The band holds the grant registers and request muxes of the crossbar, the
+  slice master and the hit select.
+
+::
+
+     west (pin edge)                                           east
+     +--------+---------------------------------------------------+
+     |        | MY |ch| R0 | MY |ch| R0 | MY |ch| R0 | MY |ch| R0 |  84 um
+     | strip  +---------------------------------------------------+
+     | 52 um  |                        band                       |  38 um
+     |        +---------------------------------------------------+
+     |        | MY |ch| R0 | MY |ch| R0 | MY |ch| R0 | MY |ch| R0 |  84 um
+     +--------+---------------------------------------------------+
+
+The width of a channel is set by its wires rather than by its cells. A channel
+carries the write and read words of its two banks and their requests and hits
+to the band, up to about 670 wires at its band end, against about 970 vertical
+tracks of M3 and M5 in 20 um. The macros block only M1 to M4, so wires can
+also run over them on M5 and M6.
+
+The 1,153 pins of the slice sit on M4 and M6 along the pin edge, ordered by
+interface group. On 206 um that is a pin every 0.18 um, or every 0.36 um on
+each layer (7.5 tracks of M4 or 5.6 of M6). The slice routes up to M6.
+
+The top
+~~~~~~~
+
+In the spine the eight verify-cache macros form a block in the middle, two
+columns of four back to back with their pins facing outward. The block is 66.5
+um wide and 336 um tall. A logic column of about 25 um runs on each side,
+between the cache and that side's slices (66.5 + 2 x 25 = 116.5 of the 120
+um). Each column holds half of the exchange and of the candidate logic, for
+its side. The exchange register bits of the lanes on one side sit in the
+column of that side. Each fingerprint then crosses the cache block once, over
+the macros on M5 to M7, on its way to the slices of the other side.
+
+The rest of the height of the spine, about 100 um, is mostly at the south end.
+The ingress, the delay line, the verify engine and the record output fill the
+full spine width there, next to the stream pins. The register port sits at the
+north end. The top routes up to M7, and M8 and M9 carry power.
+
+The streams' 262 pins sit on the south edge of the spine, in the order that
+the interface gives. Pins on the south and north edges use the vertical layers
+M5 and M7. At about 0.4 um a pin the streams take about 105 um, so they fit
+the 120 um of the spine and each stream pin lies within 50 um of its register.
+The register port and the test ports sit on the north edge.
+
+
+Timing budgets
+--------------
+
+The clock is 714 ps, and setup uncertainty leaves 693 ps. The table gives the
+budget of each path that crosses a boundary or a macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 30 24
+
+   * - Path
+     - Length
+     - Budget
+     - Fixed by
+   * - ``in_*`` pins to the input register
+     - under 50 um
+     - 714 - 290 - 21 = 403 ps, less setup and derate
+     - the specification's limit, in the top constraints
+   * - Input register to the beat register of a north slice
+     - about 400 um
+     - one cycle, wire and buffers only
+     - slice constraints (below), checked in flat timing
+   * - Slice fingerprint register to the exchange register
+     - 100 to 250 um
+     - one cycle
+     - slice constraints (below), checked in flat timing
+   * - Exchange register to the slice's exchange register
+     - 100 to 250 um
+     - one cycle
+     - slice constraints (below), checked in flat timing
+   * - Slice hit port to the candidate register
+     - 100 to 250 um
+     - one cycle
+     - slice constraints (below), checked in flat timing
+   * - Record register to ``rec_*`` pins
+     - under 50 um
+     - 714 - 320 - 21 = 373 ps, less clock to output
+     - the specification's limit, in the top constraints
+   * - SRAM read to the hit register
+     - in the channel
+     - 218 ps plus 10% derate (240 ps), then a 28-bit compare
+     - the clock and the derated SRAM view
+   * - Fingerprint loop
+     - in the strip
+     - one cycle, seven XOR2 levels
+     - the clock
+   * - Register port
+     - north edge
+     - 5 ns each way against ``reg_clk``
+     - the specification's limit, in the top constraints
+
+The port budgets of the slice are derived from the top side of each port,
+where a top register sits 100 to 250 um away (400 um for the beat inputs of a
+north slice). At SS we count 45 ps of clock to output for a top register, 20
+ps of setup, 0.8 ps per um of repeated M5 and M6 wire and 30 ps of clock
+offset between the levels. These are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Slice ports
+     - Outside the slice, worst case
+     - First budget
+   * - Inputs from the exchange and the register bus
+     - 45 + 250 x 0.8 + 30 = 275 ps
+     - input delay 280 ps
+   * - Beat inputs
+     - 45 + 400 x 0.8 + 30 = 395 ps
+     - input delay 400 ps
+   * - Outputs (fingerprints, hit, register bus)
+     - 250 x 0.8 + 20 + 30 = 250 ps
+     - output delay 250 ps
+
+Because each slice input is registered at the pin edge and each output leaves
+a register, the slice keeps the rest of the cycle (at least 290 ps) for a
+short path in the strip. The functional constraints of the slice fix the final
+numbers, with the hold side derived at FF in the same way, and the flat timing
+run across both levels checks them. Sign-off counts port budgets from the mean
+clock arrival at the registers.
+
+
+Power
+-----
+
+The slice has M1 followpins and M5 and M6 straps, and its M6 straps are its
+supply pins. Macro grids join the SRAMs' M4 supply pins to M5. The top repeats
+this grid in the spine, adds M8 and M9 straps over the whole die, and joins
+them to the slices' M6 pins through M7.
+
+The specification's limit on static IR drop is 3% per rail. Because the drops
+of the two levels add, the limit is split as 1% inside a slice and 2% at the
+top. At 0.7 V, the supply of the typical corner, that is 7 mV and 14 mV. The
+SRAMs are counted at the specification's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 10 16 32
+
+   * - Macro
+     - Power each
+     - Count
+     - Power
+     - Level
+   * - ``fakeram_256x128``
+     - 3 mW
+     - 64
+     - 192 mW
+     - slices, 48 mW each
+   * - ``fakeram7_256x256``
+     - 5 mW
+     - 8
+     - 40 mW
+     - top
+   * - ``fakeregfile_128x64``
+     - 1.5 mW
+     - 2
+     - 3 mW
+     - top
+
+At 0.7 V the SRAMs of a slice draw about 69 mA, and all 74 macros about 336
+mA. The power of the logic comes from the activity of the sustained workload
+run and is not known before the first placement. The IR analysis of the top
+loads the supply pins of each slice with its signed-off power, SRAMs included,
+and a top IR run without a slice load fails.
+
+
+Scan and clock gating
+---------------------
+
+The design has full scan. Synthesis uses only flop types that have a scan
+twin, and the layout flow swaps them for SDFH scan flops after the floorplan
+and stitches the chains by location after global placement. The scan ports are
+in the RTL of both levels with ``scan_out`` tied to 0.
+
+A slice has about 4,300 flops by the estimate below, in 8 chains of about 540.
+A shift takes about 5.4 us at 100 MHz. Slice s takes chains 8s to 8s+7, each
+to a pair of top ports. The top adds 15 chains on ``clk`` (chains 32 to 46,
+about 450 flops each) and one short chain on ``reg_clk`` (chain 47).
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells, instantiated only in
+``lrm_clock_gate``, with the test enable on ``scan_en``. Flops are gated by
+their enables. The lanes and the beat history are gated on ``beat_valid``, the
+payloads of the bank request registers on a new request, and the datapath of
+the verify engine while it is idle. Valid bits are never gated, because a
+gated valid bit keeps a request that has already been used.
+
+
+ECO provisions
+--------------
+
+The ECO changes only the arbitration in ``lrm_slice_master`` and adds a
+two-bit count of the cycles that the pending insert has waited. It is about 60
+gates and two flops on the path from the arbiters to the SRAM addresses. The
+base revision keeps an ungated clock leaf among the arbiters, which clocks the
+pending-insert valid bit, and the new flops join that leaf and one existing
+scan chain, so the count advances in each cycle. By the estimate below the
+channels are sparse, and the new gates fit beside the arbiters without moving
+more than the 250 cells that the specification allows.
+
+The macros, pins, the clock tree and the top stay frozen. In the ECO revision
+the RTL change is a patch in ``eco/``, its layout change is a script on the
+routed base database, and its sign-off is a separate configuration with the
+same limits and a ``[frozen]`` table. Both revisions ship. Note that the
+interface describes the arbitration of the base revision. In the ECO revision
+the insert may be written one or two cycles later, and the probes that read
+the old bucket and the probe that is dropped move by as much.
+
+
+Sizes and margins
+-----------------
+
+No part of the design has been synthesized yet. All counts and areas in this
+section are estimates, and the outline is recomputed from the first full pass
+and fixed at RTL freeze.
+
+Cells per unit
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 10 54
+
+   * - Slice unit
+     - Cells
+     - Flops
+     - Basis of the estimate
+   * - ``lrm_fp_lane`` (4)
+     - 33,000
+     - 260
+     - About 8,200 XOR2 a lane for M, A and B, counted from the polynomial.
+   * - ``lrm_crossbar``
+     - 12,500
+     - 1,430
+     - Exchange register (721), a copy of the request fields, 16 grants of 16
+       requests, 16 muxes of 16:1 at 41 bits.
+   * - ``lrm_bank`` (16)
+     - 5,600
+     - 1,260
+     - Request and hit registers, two 28-bit compares, the age choice.
+   * - ``lrm_slice_master``
+     - 3,100
+     - 300
+     - 16 arbiters, the 16:1 select of the raw bucket, the built bucket, the
+       sweep.
+   * - ``lrm_slice_csr``
+     - 1,800
+     - 270
+     - Six 32-bit counters, some adding up to 16 a cycle, and the read mux.
+   * - ``lrm_beat_history``
+     - 900
+     - 770
+     - Six beats of 128 bits.
+   * - ``lrm_hit_select``
+     - 800
+     - 40
+     - A 16-way priority and a 36-bit mux.
+   * - Clock gates, ties
+     - 500
+     -
+     -
+   * - Total
+     - about 58,000
+     - about 4,300
+     - Against the planned 65,000 at first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 10 54
+
+   * - Top unit
+     - Cells
+     - Flops
+     - Basis of the estimate
+   * - ``lrm_verify``
+     - 10,000
+     - 1,600
+     - Row and beat registers, the byte shift and 32-byte compare, the 8:1 row
+       select, eight kept hits, position arithmetic.
+   * - ``lrm_record``
+     - 6,500
+     - 3,100
+     - Candidate FIFO of 24 and match FIFO of 8, the output register.
+   * - ``lrm_regs``
+     - 3,000
+     - 500
+     - Seven 32-bit counters, configuration, the crossing, the register bus.
+   * - ``lrm_candidate``
+     - 2,000
+     - 260
+     - Hit capture from four slices, distance, state and fold checks.
+   * - ``lrm_ingress``
+     - 1,500
+     - 550
+     - Input register, beat number, row packing.
+   * - ``lrm_exchange``, ``lrm_insert_gen``
+     - 1,300
+     - 780
+     - Exchange register and insert flag.
+   * - Buffers and clock gates
+     - 3,000
+     -
+     - Fan-out of the beat and the exchange to four slices.
+   * - Total
+     - about 27,000
+     - about 6,800
+     - Against the planned 30,000.
+
+At L = 16 the slice comes near the planned 65,000, and L stays at 16. The
+lanes are more than half of a slice, and at L = 8, the lower end of the
+specification's range, the slice would be about a third smaller.
+
+Hold buffers and growth
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A slice has 2,208 SRAM data and control inputs (16 banks with 138 each), and
+the top has 2,416. Each needs 50 ps of hold. Without help that is about five
+hold buffers a pin, 11,000 a slice and 12,000 at the top. With the SRAM clocks
+taken early we expect about one a pin, or about 2,200 a slice and 2,400 at the
+top. Hold at FF after the clock tree decides the real count.
+
+From the scan netlist to routing, ASAP7 blocks have grown by 8 to 24% in
+buffers and the clock tree. For a slice of 58,000 cells at first
+synthesis that gives 62,600 to 71,900 cells at routing before hold buffers,
+and 64,800 to 74,100 with them. The top, at 27,000 cells and 2,400 hold
+buffers, comes to about 31,600 to 35,900. The
+whole block then has about 291,000 to 332,000 placed cells. The
+specification's figure of about 290,000 placed cells is the sum of the planned
+4 x 65,000 and 30,000. We expect the block at or above it, depending on the
+growth.
+
+Area and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+Utilization is standard cells and taps plus macros over the core, as OpenROAD
+and sign-off count it. The target is 56% in each routed slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Slice item
+     - Area (um²)
+     - Share of the slice
+   * - Slice, 266 x 206 um
+     - 54,796
+     - 100%
+   * - 16 index macros, 16.72 x 84 um each
+     - 22,472
+     - 41.0%
+   * - Room for cells and taps at 56%
+     - 8,214
+     - 15.0%
+
+The cell area is estimated from the cell sizes of the kit: 33,000 XOR2 at
+0.131 um², 4,300 scan flops at 0.365 um², 20,700 other cells at an assumed
+0.07 um², the growth cells at 0.07 um², 2,200 hold buffers at 0.058 um² and
+about 4,800 taps at 0.029 um².
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 23 23 24
+
+   * - Growth from scan netlist to routing
+     - Cells and taps (um²)
+     - Utilization
+     - Width for 56%
+   * - 8%
+     - 7,930
+     - 55.5%
+     - 264 um
+   * - 16%
+     - 8,260
+     - 56.1%
+     - 266 um
+   * - 24%
+     - 8,580
+     - 56.7%
+     - 269 um
+
+So the outline of 266 x 206 um meets 56% up to the middle of the growth range,
+and at its top end the slice must widen by about 3 um. The height is fixed by
+the macros and the band. A wider slice widens the die by twice as much, and
+the margins up grow to keep the ratio at 1.5 (slices of 269 um give a die of
+669 x 446 um with margins of 11 um up). The first full pass decides this
+before RTL freeze. Each 1,000 cells at 0.07 um² moves the utilization of a
+slice by about 0.13%.
+
+The cells are not spread evenly. By the same estimate at 16% growth the strip
+holds about 5,500 um² of cells in its 10,700 um², the band about 1,700 um² in
+8,100 um², and the eight channels about 1,000 um² in 13,400 um². That is why
+the channels are kept narrow and the lanes sit in the strip.
+
+The top is not limited by cell area. Its cells take about 4,400 um² of the
+30,100 um² that the spine leaves beside its macros, and the width of the spine
+is set by the cache macros and the two logic columns.
+
+
+Names used by sign-off
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Name
+     - Meaning
+   * - ``lrm_slice``, ``lrm_top``
+     - The two levels. Each has a configuration (``signoff/lrm_slice.toml``,
+       ``signoff/lrm_top.toml``) that includes the locked limits of the same
+       name (``signoff/lrm_slice.limits.toml``,
+       ``signoff/lrm_top.limits.toml``).
+   * - ``func``, ``shift``
+     - The modes, with one constraints file for each level and mode
+       (``lrm_slice_func.sdc``, ``lrm_slice_shift.sdc``, ``lrm_top_func.sdc``
+       and ``lrm_top_shift.sdc`` in ``constraints/``).
+   * - ``clk``, ``reg_clk``
+     - The clocks.
+   * - ``u_slice_0`` to ``u_slice_3``
+     - The slice instances in ``lrm_top``.
+   * - ``FIGURE probes_per_cycle``
+     - Printed by the testbench, read as ``bench_probes_per_cycle``. The goal
+       ``probe_rate`` divides it by ``bench_lanes`` and must reach 0.99.
+   * - ``FIGURE lanes``
+     - L, read as ``bench_lanes``, from 8 to 16.
+   * - ``FIGURE candidate_latency_max``
+     - The worst candidate latency of a run in cycles, without a bank
+       conflict. The goal on ``bench_max_candidate_latency_max``, the worst
+       over all runs, is at most 12.
+
+The project's scripts measure slice utilization, channel width, the SLVT share
+(at most 28% of cells), clock skew and insertion delay across the hierarchy in
+the flat timing run, the cell count of the ECO, the scan shift through all
+chains and the four-state reset simulation. A miss of one of them stands in
+``signoff/pending`` with its figure, under a key without a colon.
