@@ -476,7 +476,7 @@ Top registers:
      - ``STATUS``
      - RO
      - 0
-     - Bit 0: the engine runs a match. Bit 1: the record FIFO holds a record.
+     - Bit 0: the engine runs a match. Bit 1: a record FIFO holds a record.
    * - 16'h0010
      - ``START_BEAT_LO``
      - RW
@@ -575,9 +575,9 @@ from 0 to 3:
      - 0
      - Hits dropped by the slice's hit selection.
 
-Every counter is 32 bits and wraps. A counter counts an event in the cycle of
-the event, and ``HITS`` and ``HIT_DROPS`` of a slice count a probe at most
-once. The sum of the four slices' ``PROBES`` is the number of complete
+Every counter is 32 bits and wraps. A counter adds an event at most three
+cycles after the event, and ``HITS`` and ``HIT_DROPS`` of a slice count a
+probe at most once. The sum of the four slices' ``PROBES`` is the number of complete
 windows.
 
 
@@ -607,7 +607,8 @@ When requests meet
      - The delay line has separate read and write ports. A beat is read only
        after it has been written.
    * - A register write and a counter update, one cycle
-     - The write wins. The event of that cycle is not counted.
+     - The write wins. The event that the counter adds in that cycle is not
+       counted.
    * - A register read and a counter update, one cycle
      - The read returns the value before the update.
    * - Two hits of one bucket
