@@ -1,0 +1,76 @@
+# Top power grid
+
+source [file join [file dirname [info script]] libraries.tcl]
+read_db $::env(TOP_BUILD)/1_floorplan.odb
+source [file join [file dirname [info script]] wires.tcl]
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The spine lies between the slices' pin edges
+set block [ord::get_db_block]
+set spine_left [[$block getDieArea] xMin]
+set spine_right [[$block getDieArea] xMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "lrm_slice"} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+        set spine_left [expr {max($spine_left, [$box xMax])}]
+    } else {
+        set spine_right [expr {min($spine_right, [$box xMin])}]
+    }
+}
+
+# M5 and M6 straps belong to the spine alone. Temporary obstructions keep
+# them out of the margins and of the channels between the slices, where
+# they would only take routing tracks.
+set tech [ord::get_db_tech]
+set die [$block getDieArea]
+set keep_outs {}
+foreach layer {M5 M6} {
+    set tech_layer [$tech findLayer $layer]
+    lappend keep_outs [odb::dbObstruction_create $block $tech_layer [$die xMin] [$die yMin] $spine_left [$die yMax]]
+    lappend keep_outs [odb::dbObstruction_create $block $tech_layer $spine_right [$die yMin] [$die xMax] [$die yMax]]
+}
+
+# Core grid
+# The spine repeats the slice's grid (rails on M1 and M2, straps on M5 and
+# M6). M7 joins the slices' M6 supply pins to the M8 and M9 straps, which
+# cover the whole die and carry the top's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# V6 and V8 cuts at the tool's own pitch break the deck's via spacing, so
+# both connections get a wider cut pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Slices: their M6 supply pins meet the M7 straps
+define_pdn_grid -name slices -macro -cells lrm_slice -voltage_domains CORE -halo 1.0
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+# SRAMs: their M4 supply pins meet the M5 straps
+define_pdn_grid -name srams -macro -cells {fakeram7_256x256 fakeregfile_128x64} -voltage_domains CORE -halo 2.0
+add_pdn_connect -grid srams -layers {M4 M5}
+
+pdngen
+foreach keep_out $keep_outs {
+    odb::dbObstruction_destroy $keep_out
+}
+
+# Checkpoint
+write_db $::env(TOP_BUILD)/2_power.odb
