@@ -49,9 +49,11 @@ set all_ports [get_ports {all_valid all_fp[*] all_insert[*] all_location[*]}]
 set_input_delay {*}$outside -max 280 $all_ports
 set_input_delay {*}$outside -min 10 $all_ports
 
-# Hit, to the candidate register
+# Hit, to the candidate register. The top picks the lowest lane of the four
+# slices' hits ahead of that register, which takes about 150 ps more than a
+# plain register, so the hit leaves the slice by 400 ps.
 set hit_ports [get_ports {hit_valid hit_lane[*] hit_location[*]}]
-set_output_delay {*}$outside -max 250 $hit_ports
+set_output_delay {*}$outside -max 400 $hit_ports
 set_output_delay {*}$outside -min -15 $hit_ports
 
 # Reset and identity
@@ -59,9 +61,9 @@ set control_ports [get_ports {rst_n slice_id[*]}]
 set_input_delay {*}$outside -max 280 $control_ports
 set_input_delay {*}$outside -min 10 $control_ports
 
-# slice_id is tied to a constant at the top and never changes, so its paths
-# into the lanes and the crossbar get two cycles, which keeps them bounded
-# without letting them set the fingerprint loop.
+# slice_id is tied to a constant at the top and never changes, which the
+# slice RTL asserts, so its paths into the lanes and the crossbar get two
+# cycles. That keeps them bounded without letting them set the fingerprint loop.
 set_multicycle_path -setup 2 -from [get_ports {slice_id[*]}]
 set_multicycle_path -hold 1 -from [get_ports {slice_id[*]}]
 

@@ -1,0 +1,88 @@
+{
+  "top": "lrm_slice",
+  "files": [
+    "rtl/common/lrm_pkg.sv",
+    "rtl/common/lrm_clock_gate.sv",
+    "rtl/common/lrm_sram_index.sv",
+    "rtl/slice/lrm_bank.sv",
+    "rtl/slice/lrm_beat_history.sv",
+    "rtl/slice/lrm_crossbar.sv",
+    "rtl/slice/lrm_event_count.sv",
+    "rtl/slice/lrm_fp_lane.sv",
+    "rtl/slice/lrm_hit_select.sv",
+    "rtl/slice/lrm_slice.sv",
+    "rtl/slice/lrm_slice_csr.sv",
+    "rtl/slice/lrm_slice_master.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.714,
+      "target_ns": 0.714
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "lrm_tb",
+    "files": [
+      "rtl/common/lrm_reset_sync.sv",
+      "rtl/common/lrm_sram_cache.sv",
+      "rtl/common/lrm_sram_delay.sv",
+      "rtl/common/lrm_sync.sv",
+      "rtl/top/lrm_candidate.sv",
+      "rtl/top/lrm_exchange.sv",
+      "rtl/top/lrm_ingress.sv",
+      "rtl/top/lrm_insert_gen.sv",
+      "rtl/top/lrm_record.sv",
+      "rtl/top/lrm_record_fifo.sv",
+      "rtl/top/lrm_regs.sv",
+      "rtl/top/lrm_top.sv",
+      "rtl/top/lrm_verify.sv",
+      "tb/lrm_model.sv",
+      "tb/lrm_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_slice_0",
+    "plusargs": [
+      "+test=workload",
+      "+test=repeats",
+      "+test=conflicts",
+      "+test=gaps",
+      "+test=idle",
+      "+test=regs",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=wrap",
+      "+test=collision",
+      "+test=aligned",
+      "+test=restart"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/lrm_model.sv",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/lrm_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
