@@ -24,3 +24,6 @@ equiv_run = $(EQUIV) --config $(1)
 
 # $(call signoff_run,CONFIG,WORDS)
 signoff_run = $(SIGNOFF) run $(1) $(2)
+
+# Equivalence of the placed netlists
+include tools/eqcheck.mk
