@@ -51,18 +51,18 @@
     "seconds": 40,
     "instance": "dut.u_slice_0",
     "plusargs": [
-      "+test=workload",
-      "+test=repeats",
-      "+test=conflicts",
-      "+test=gaps",
-      "+test=idle",
-      "+test=regs",
-      "+test=core_reset",
-      "+test=reg_reset",
-      "+test=wrap",
-      "+test=collision",
-      "+test=aligned",
-      "+test=restart"
+      "+test=workload +seed=1",
+      "+test=repeats +seed=2",
+      "+test=conflicts +seed=3",
+      "+test=gaps +seed=4",
+      "+test=idle +seed=5",
+      "+test=regs +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=reg_reset +seed=8",
+      "+test=wrap +seed=9",
+      "+test=collision +seed=10",
+      "+test=aligned +seed=11",
+      "+test=restart +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -303,8 +303,9 @@ Candidates, verification and matches
 
 Every accepted hit leaves as a candidate record, except a folded hit (see
 below). With ``rec_ready`` high, the candidate record of a beat's hit is
-offered on ``rec_data`` from the 11th rising edge after the edge on which the
-beat was accepted.
+offered from the 11th rising edge after the edge on which the beat was
+accepted, and is transferred on the 12th, which is the specification's limit
+of 12 cycles from beat in to candidate out.
 
 The verify cache holds the newest 64 KB of the stream, in 32-byte rows.
 A hit is verifiable when ``64 <= d <= 61440``. Its candidate record gets one

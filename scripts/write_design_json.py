@@ -13,10 +13,10 @@ common += sorted(str(p.relative_to(root)) for p in (root / "rtl/common").glob("*
 slice_files = sorted(str(p.relative_to(root)) for p in (root / "rtl/slice").glob("*.sv"))
 top_files = sorted(str(p.relative_to(root)) for p in (root / "rtl/top").glob("*.sv"))
 bench_files = ["tb/lrm_model.sv", "tb/lrm_tb.sv"]
-runs = ["+test=workload", "+test=repeats", "+test=conflicts", "+test=gaps",
-        "+test=idle", "+test=regs", "+test=core_reset", "+test=reg_reset",
-        "+test=wrap", "+test=collision", "+test=aligned", "+test=restart"]
-macros = ["fakeram_256x128", "fakeram7_256x256", "fakeregfile_128x64"]
+runs = [f"+test={name} +seed={index + 1}" for index, name in enumerate([
+        "workload", "repeats", "conflicts", "gaps", "idle", "regs", "core_reset", "reg_reset",
+        "wrap", "collision", "aligned", "restart"])]
+macros = ["lrm_slice", "fakeram_256x128", "fakeram7_256x256", "fakeregfile_128x64"]
 
 slice_common = [f for f in common if "lrm_sram_cache" not in f and "lrm_sram_delay" not in f
                 and "lrm_sync" not in f and "lrm_reset_sync" not in f]
