@@ -76,3 +76,9 @@ slice-check: slice-place
 
 slice-early: slice-place
 	$(call signoff_run,signoff/lrm_slice.toml,--early $(SLICE)/lrm_slice_placed.def --out $(SLICE)/early)
+
+# Continuous integration: the checks of every landing, a line each in
+# scripts/ci_steps.txt, closing with a count of passed and failed steps
+.PHONY: ci
+ci:
+	scripts/ci_steps.sh scripts/ci_steps.txt

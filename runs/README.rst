@@ -1,0 +1,70 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Stage is the
+last stage reached. Slack is at SS for setup and at FF for hold, in ps; cell
+area is standard cells without taps, in um2; utilization is the flow's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Level
+     - Commit
+     - Stage
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Utilization
+   * - `slice_first_synthesis`_
+     - slice
+     - 9301245
+     - synthesis
+     - 0 (estimate)
+     -
+     -
+     -
+     -
+     - 36,686
+     -
+   * - `slice_first_placement`_
+     - slice
+     - a2973b7
+     - placement
+     - +26.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - 41,788
+     - 54.2%
+   * - `slice_hit_budget`_
+     - slice
+     - 296c3f0
+     - placement
+     - +14.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 41,548
+     - 54.2%
+   * - `top_first_placement`_
+     - top
+     - a2973b7
+     - placement
+     - -182.7
+     - -15,213
+     - not run
+     - not run
+     - not run
+     - 29,424
+     - 19.7% of spine rows
+
+.. _slice_first_synthesis: slice_first_synthesis.rst
+.. _slice_first_placement: slice_first_placement.rst
+.. _slice_hit_budget: slice_first_placement.rst
+.. _top_first_placement: top_first_placement.rst
