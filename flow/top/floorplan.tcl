@@ -28,6 +28,9 @@ initialize_floorplan -site asap7sc7p5t \
     -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
+# Signals stop at M7, because M8 and M9 carry the power straps
+set_routing_layers -signal M2-M7 -clock M4-M7
+
 set block [ord::get_db_block]
 
 # Macros are found by master and numbered by instance name

@@ -1,4 +1,4 @@
-# Top level: synthesis, floorplan and placement
+# Top level: synthesis, floorplan, placement and their checks
 # Included by the root Makefile after tools/tools.mk.
 
 TOP_BUILD := build/top
@@ -20,7 +20,7 @@ $(TOP_BUILD)/%: PNR_THREADS = 4
 
 TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB)
 
-.PHONY: top-synth top-floorplan top-place top-slice-views
+.PHONY: top-synth top-floorplan top-place top-slice-views top-check top-early
 
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_BUILD)/3_scan.odb
@@ -57,3 +57,11 @@ $(TOP_BUILD)/3_scan.odb: $(TOP_BUILD)/2_power.odb flow/top/scan.tcl
 # Placement, scan chains and repair
 $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_scan.odb flow/top/place.tcl flow/top/scan_chains.tcl $(TOP_SDC)
 	$(TOP_ENV) $(call pnr_run,flow/top/place.tcl) > $(TOP_BUILD)/4_place.log 2>&1
+
+# Checks of the placed top
+top-check: PNR_THREADS = 4
+top-check: top-place
+	CHECK_LEVEL=top CHECK_DB=$(TOP_BUILD)/4_place.odb $(call pnr_run,flow/common/check_floorplan.tcl)
+
+top-early: top-place
+	$(call signoff_run,signoff/lrm_top.toml,--early $(TOP_BUILD)/4_place.def --out $(TOP_BUILD)/early)
