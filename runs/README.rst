@@ -64,7 +64,20 @@ area is standard cells without taps, in um2; utilization is the flow's.
      - 29,424
      - 19.7% of spine rows
 
+   * - `top_first_mutants`_
+     - top
+     - 62fe853
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     - 26 of 30, 16 of 20 caught
+     -
+
 .. _slice_first_synthesis: slice_first_synthesis.rst
+.. _top_first_mutants: top_first_mutants.rst
 .. _slice_first_placement: slice_first_placement.rst
 .. _slice_hit_budget: slice_first_placement.rst
 .. _top_first_placement: top_first_placement.rst
