@@ -1,8 +1,10 @@
-// Candidate stage. It takes the lowest-lane hit of the four slices, works out
-// its position and distance, and decides against the verify engine's state
+// Candidate stage. The candidate register takes the lowest-lane hit of the
+// four slices with its position and location, and nothing else, because the
+// hit ports arrive late in their cycle. In the next cycle we work out the
+// distance from that register, decide against the verify engine's state
 // whether the hit starts a verification, is kept ahead of the running match,
-// is folded into it, or leaves unverified. Every hit but a folded one gets a
-// candidate record and the next id.
+// is folded into it or leaves unverified, and hand the record to the record
+// stage and the decision to the engine on the same edge.
 
 module lrm_candidate
   import lrm_pkg::*;
@@ -31,7 +33,7 @@ module lrm_candidate
   input  logic [15:0]                       engine_compared,
   input  logic                              engine_keep_full,
 
-  // Verification start and kept hit, taken on this edge
+  // Verification start and kept hit, taken on the next edge
   output logic                              hit_offered,
   output logic                              start_valid,
   output logic [POSITION_BITS-1:0]          start_position,
@@ -41,8 +43,9 @@ module lrm_candidate
   output logic [POSITION_BITS-1:0]          keep_position,
   output logic [15:0]                       keep_id,
 
-  // Candidate register
+  // Candidate record, taken on the next edge
   output logic                              candidate_valid,
+  output logic                              candidate_issue,
   output logic [1:0]                        candidate_state,
   output logic [3:0]                        candidate_lane,
   output logic [15:0]                       candidate_id,
@@ -50,6 +53,7 @@ module lrm_candidate
   output logic [LOCATION_BITS-1:0]          candidate_location,
 
   // Counter events
+  output logic                              candidate_event,
   output logic                              folded_event,
   output logic [1:0]                        hit_drop_count
 );
@@ -62,22 +66,19 @@ module lrm_candidate
   localparam int VERIFY_MAX = 61440;
 
   logic [BEAT_BITS-1:0]      hit_beat;
-  logic [1:0]                selected;
+  logic [SLICES-1:0]         lowest;
   logic                      any_hit;
   logic [2:0]                hit_total;
   logic [3:0]                lane;
   logic [LOCATION_BITS-1:0]  location;
-  logic [POSITION_BITS-1:0]  position;
+
   logic [POSITION_BITS-1:0]  distance;
   logic [POSITION_BITS-1:0]  offset;
   logic                      verifiable;
   logic                      same_distance;
   logic                      folded;
   logic                      ahead;
-  logic [1:0]                state;
-  logic                      issue;
   logic [15:0]               id_count;
-  logic [15:0]               next_id;
 
   // Number of the beat whose hits are at the port
   always_ff @(posedge clk) begin
@@ -91,20 +92,25 @@ module lrm_candidate
   end
 
   // Lowest lane. A probe goes to the slice that its fingerprint selects, so
-  // any slice can report any lane, and the four lanes are compared in pairs.
+  // any slice can report any lane, but two slices never report the same lane
+  // of one beat. Each slice is compared with the other three in parallel.
   always_comb begin
-    selected = 2'd0;
-    for (int slice = SLICES - 1; slice >= 0; slice--) begin
-      logic lowest;
-      lowest = hit_valid[slice];
+    for (int slice = 0; slice < SLICES; slice++) begin
+      lowest[slice] = hit_valid[slice];
       for (int other = 0; other < SLICES; other++) begin
         if (other != slice && hit_valid[other] && hit_lane[4*other +: 4] < hit_lane[4*slice +: 4]) begin
-          lowest = 1'b0;
+          lowest[slice] = 1'b0;
         end
       end
-      if (lowest) begin
-        selected = 2'(slice);
-      end
+    end
+  end
+
+  always_comb begin
+    lane = '0;
+    location = '0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      lane = lane | (hit_lane[4*slice +: 4] & {4{lowest[slice]}});
+      location = location | (hit_location[LOCATION_BITS*slice +: LOCATION_BITS] & {LOCATION_BITS{lowest[slice]}});
     end
   end
 
@@ -116,13 +122,29 @@ module lrm_candidate
   end
 
   assign any_hit = |hit_valid;
-  assign lane = hit_lane[4*selected +: 4];
-  assign location = hit_location[LOCATION_BITS*selected +: LOCATION_BITS];
 
-  // Position and distance to the source window's last byte
-  assign position = {hit_beat, lane};
-  assign distance = position - {location, 8'hFF};
-  assign offset = position - engine_start;
+  // Candidate register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate_valid <= 1'b0;
+      hit_drop_count <= '0;
+    end else begin
+      candidate_valid <= any_hit;
+      hit_drop_count <= any_hit ? 2'(hit_total - 3'd1) : 2'd0;
+    end
+  end
+
+  // The payload loads in every cycle and candidate_valid qualifies it, which
+  // keeps an enable off the late hit ports.
+  always_ff @(posedge clk) begin
+    candidate_lane <= lane;
+    candidate_location <= location;
+    candidate_position <= {hit_beat, lane};
+  end
+
+  // Distance to the source window's last byte, and offset into the match
+  assign distance = candidate_position - {candidate_location, 8'hFF};
+  assign offset = candidate_position - engine_start;
 
   assign verifiable = (distance[POSITION_BITS-1:16] == '0)
                       && (distance[15:0] >= 16'(VERIFY_MIN))
@@ -135,61 +157,46 @@ module lrm_candidate
                  && (offset >= POSITION_BITS'(engine_compared));
 
   always_comb begin
-    state = STATE_UNVERIFIED;
+    candidate_state = STATE_UNVERIFIED;
     if (verify_enable && verifiable) begin
       if (!engine_busy) begin
-        state = STATE_VERIFYING;
+        candidate_state = STATE_VERIFYING;
       end else if (ahead) begin
-        state = STATE_AHEAD;
+        candidate_state = STATE_AHEAD;
       end
     end
   end
 
-  // Every record but that of a folded hit takes the next id. The count
-  // takes in the record of the candidate register one edge later, so the
-  // decision never reaches the adder.
-  assign issue = any_hit && !(verify_enable && folded);
-  assign next_id = id_count + {15'd0, candidate_valid};
+  // Every record but that of a folded hit takes the next id
+  assign candidate_issue = candidate_valid && !(verify_enable && folded);
+  assign candidate_id = id_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       id_count <= '0;
-    end else begin
-      id_count <= next_id;
+    end else if (candidate_issue) begin
+      id_count <= id_count + 16'd1;
     end
   end
 
   // Verification start and kept hit
-  assign hit_offered = any_hit;
-  assign start_valid = any_hit && verify_enable && verifiable && !engine_busy;
-  assign start_position = position;
+  assign hit_offered = candidate_valid;
+  assign start_valid = candidate_valid && verify_enable && verifiable && !engine_busy;
+  assign start_position = candidate_position;
   assign start_distance = distance[15:0];
-  assign start_id = next_id;
-  assign keep_valid = any_hit && verify_enable && ahead && !engine_keep_full;
-  assign keep_position = position;
-  assign keep_id = next_id;
+  assign start_id = id_count;
+  assign keep_valid = candidate_valid && verify_enable && ahead && !engine_keep_full;
+  assign keep_position = candidate_position;
+  assign keep_id = id_count;
 
-  // Candidate register
+  // Counter events, one edge after the decision to keep it off the adders
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      candidate_valid <= 1'b0;
+      candidate_event <= 1'b0;
       folded_event <= 1'b0;
-      hit_drop_count <= '0;
     end else begin
-      candidate_valid <= issue;
-      folded_event <= any_hit && verify_enable && folded;
-      hit_drop_count <= any_hit ? 2'(hit_total - 3'd1) : 2'd0;
-    end
-  end
-
-  // Payload loads on any hit, to keep the decision off its enable
-  always_ff @(posedge clk) begin
-    if (any_hit) begin
-      candidate_state <= state;
-      candidate_id <= next_id;
-      candidate_lane <= lane;
-      candidate_position <= position;
-      candidate_location <= location;
+      candidate_event <= candidate_issue;
+      folded_event <= candidate_valid && verify_enable && folded;
     end
   end
 

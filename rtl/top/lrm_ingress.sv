@@ -1,7 +1,9 @@
 // Ingress. It registers the stream at the south edge, numbers the beats,
 // writes every beat to the delay line and packs beat pairs into 32-byte rows
 // for the verify cache, which takes writes in even cycles only. It also runs
-// the sweep count after a core reset and drives in_ready.
+// the sweep count after a core reset and drives in_ready. Only the input
+// register sees the acceptance itself, and every count behind it moves on
+// the registered beat_valid, because in_valid arrives late at the pins.
 
 module lrm_ingress
   import lrm_pkg::*;
@@ -54,6 +56,10 @@ module lrm_ingress
   logic                  started;
   logic [8:0]            sweep_count;
   logic                  ready_next;
+  logic [BEAT_BITS-1:0]  beat_count;
+  logic                  start_low;
+  logic                  start_high;
+  logic [31:0]           start_data;
   logic [BEAT_BITS-1:0]  start_value;
   logic                  start_write;
   logic [127:0]          even_beat;
@@ -91,38 +97,63 @@ module lrm_ingress
     end
   end
 
-  // Beat numbering. START_BEAT takes effect only before the first beat.
-  assign start_write = (start_write_low || start_write_high) && !started && !accept;
-
-  always_comb begin
-    start_value = next_beat;
-    if (start_write_low) begin
-      start_value[31:0] = start_write_data;
-    end
-    if (start_write_high) begin
-      start_value[BEAT_BITS-1:32] = start_write_data[BEAT_BITS-33:0];
+  // Start beat. A write is registered before it is applied, which keeps the
+  // acceptance off the beat counters' load. It takes effect only if no beat
+  // was accepted before the edge of the write nor on it, and an acceptance
+  // on that edge shows as beat_valid in the cycle after it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_low <= 1'b0;
+      start_high <= 1'b0;
+    end else begin
+      start_low <= start_write_low;
+      start_high <= start_write_high;
     end
   end
 
   always_ff @(posedge clk) begin
+    if (start_write_low || start_write_high) begin
+      start_data <= start_write_data;
+    end
+  end
+
+  assign start_write = (start_low || start_high) && !started && !beat_valid;
+
+  always_comb begin
+    start_value = beat_count;
+    if (start_low) begin
+      start_value[31:0] = start_data;
+    end
+    if (start_high) begin
+      start_value[BEAT_BITS-1:32] = start_data[BEAT_BITS-33:0];
+    end
+  end
+
+  // Beat numbering. beat_count moves on the edge after each acceptance, so
+  // in a cycle with beat_valid high it is the number of the beat in the
+  // input register.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      next_beat <= '0;
+      beat_count <= '0;
       first_beat <= '0;
       started <= 1'b0;
     end else if (start_write) begin
-      next_beat <= start_value;
+      beat_count <= start_value;
       first_beat <= start_value;
-    end else if (accept) begin
-      next_beat <= next_beat + BEAT_BITS'(1);
+    end else if (beat_valid) begin
+      beat_count <= beat_count + BEAT_BITS'(1);
       started <= 1'b1;
     end
   end
 
   assign beat_number_load = start_write;
   assign beat_number_value = start_value;
+  assign next_beat = beat_count + BEAT_BITS'(beat_valid);
 
   // Input register. The data register loads every cycle and beat_valid
-  // qualifies it, which keeps the input path free of an enable.
+  // qualifies it, which keeps the input path free of an enable. The low bits
+  // of the beat's number are registered with it. A start value applied on
+  // the same edge numbers that beat.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
@@ -134,7 +165,7 @@ module lrm_ingress
   always_ff @(posedge clk) begin
     beat_data <= in_data;
     if (accept) begin
-      newest_beat <= next_beat[15:0];
+      newest_beat <= start_write ? start_value[15:0] : next_beat[15:0];
     end
   end
 

@@ -1,7 +1,9 @@
 // Record output. Candidate records and match records wait in FIFOs of their
-// own, and the output register takes a waiting candidate first, then a new
+// own, and the output register takes a waiting candidate first, then the new
 // candidate straight from the candidate stage, then a match record, so a
-// candidate never waits while rec_ready is high.
+// candidate never waits while rec_ready is high. The choice is made from
+// registers ahead of rec_ready, which arrives late and only decides whether
+// the output register and a FIFO head move on.
 
 module lrm_record
   import lrm_pkg::*;
@@ -10,8 +12,10 @@ module lrm_record
   input  logic                       rst_n,
   input  logic                       scan_en,
 
-  // Candidate stage
+  // Candidate stage. candidate_valid holds a hit, and candidate_issue says
+  // that it issues a record.
   input  logic                       candidate_valid,
+  input  logic                       candidate_issue,
   input  logic [1:0]                 candidate_state,
   input  logic [3:0]                 candidate_lane,
   input  logic [15:0]                candidate_id,
@@ -49,22 +53,21 @@ module lrm_record
 
   logic [CANDIDATE_WIDTH-1:0]  candidate_fields;
   logic [CANDIDATE_WIDTH-1:0]  candidate_head;
+  logic                        candidate_waiting;
   logic [4:0]                  candidate_count;
-  logic                        candidate_push;
-  logic                        candidate_pop;
-  logic                        candidate_empty;
 
   logic [MATCH_WIDTH-1:0]      match_fields;
   logic [MATCH_WIDTH-1:0]      match_head;
+  logic                        match_waiting;
   logic [3:0]                  match_count;
   logic                        match_push;
-  logic                        match_pop;
-  logic                        match_empty;
 
-  logic                        output_free;
-  logic                        take_waiting;
-  logic                        take_new;
-  logic                        take_match;
+  logic                        offer_waiting;
+  logic                        offer_new;
+  logic                        offer_match;
+  logic                        next_valid;
+  logic [127:0]                next_data;
+  logic                        output_load;
 
   function automatic logic [127:0] candidate_record(input logic [CANDIDATE_WIDTH-1:0] fields);
     logic [1:0]                state;
@@ -90,76 +93,88 @@ module lrm_record
   assign candidate_fields = {candidate_state, candidate_lane, candidate_id, candidate_position, candidate_location};
   assign match_fields = {match_reason, match_continued, match_id, match_start, match_distance, match_length};
 
-  assign candidate_empty = candidate_count == 5'd0;
-  assign match_empty = match_count == 4'd0;
+  // Next record, from the FIFO heads and the candidate stage alone. A hit in
+  // the candidate stage holds back a waiting match record even when it
+  // folds, which keeps the fold decision off the selection of the data.
+  assign offer_waiting = candidate_waiting;
+  assign offer_new = !candidate_waiting && candidate_valid;
+  assign offer_match = !candidate_waiting && !candidate_valid && match_waiting;
+  assign next_valid = offer_waiting || (offer_new && candidate_issue) || offer_match;
 
-  // Output selection
-  assign output_free = !rec_valid || rec_ready;
-  assign take_waiting = output_free && !candidate_empty;
-  assign take_new = output_free && candidate_empty && candidate_valid;
-  assign take_match = output_free && candidate_empty && !candidate_valid && !match_empty;
+  always_comb begin
+    if (offer_waiting) begin
+      next_data = candidate_record(candidate_head);
+    end else if (offer_new) begin
+      next_data = candidate_record(candidate_fields);
+    end else begin
+      next_data = match_record(match_head);
+    end
+  end
 
-  assign candidate_push = candidate_valid && !take_new;
-  assign candidate_pop = take_waiting;
-  assign match_push = match_valid && !match_full;
-  assign match_pop = take_match;
+  // Output register. rec_ready only decides between holding and loading.
+  assign output_load = !rec_valid || rec_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rec_valid <= 1'b0;
-    end else if (output_free) begin
-      rec_valid <= take_waiting || take_new || take_match;
+    end else if (output_load) begin
+      rec_valid <= next_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take_waiting) begin
-      rec_data <= candidate_record(candidate_head);
-    end else if (take_new) begin
-      rec_data <= candidate_record(candidate_fields);
-    end else if (take_match) begin
-      rec_data <= match_record(match_head);
+    if (output_load) begin
+      rec_data <= next_data;
     end
   end
+
+  assign match_push = match_valid && !match_full;
 
   // Record FIFOs
   lrm_record_fifo #(
     .DEPTH (CANDIDATE_DEPTH),
     .WIDTH (CANDIDATE_WIDTH)
   ) u_candidate_fifo (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (candidate_push),
-    .push_data (candidate_fields),
-    .pop       (candidate_pop),
-    .head_data (candidate_head),
-    .count     (candidate_count)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .output_load  (output_load),
+    .push_on_load (candidate_issue && candidate_waiting),
+    .pop_on_load  (offer_waiting),
+    .push_on_hold (candidate_issue),
+    .push_data    (candidate_fields),
+    .head_data    (candidate_head),
+    .head_valid   (candidate_waiting),
+    .count        (candidate_count)
   );
 
   lrm_record_fifo #(
     .DEPTH (MATCH_DEPTH),
     .WIDTH (MATCH_WIDTH)
   ) u_match_fifo (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (match_push),
-    .push_data (match_fields),
-    .pop       (match_pop),
-    .head_data (match_head),
-    .count     (match_count)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .output_load  (output_load),
+    .push_on_load (match_push),
+    .pop_on_load  (offer_match),
+    .push_on_hold (match_push),
+    .push_data    (match_fields),
+    .head_data    (match_head),
+    .head_valid   (match_waiting),
+    .count        (match_count)
   );
 
   assign match_full = match_count == 4'(MATCH_DEPTH);
   assign match_free = 4'(MATCH_DEPTH) - match_count;
   assign candidate_room = candidate_count <= 5'(CANDIDATE_DEPTH - CANDIDATE_RESERVE);
-  assign record_waiting = rec_valid || !candidate_empty || !match_empty;
+  assign record_waiting = rec_valid || candidate_waiting || match_waiting;
 
-  // The reserve keeps the candidate FIFO from overflowing
+  // The reserve keeps the candidate FIFO from overflowing. A new candidate
+  // is stored unless it goes straight to the output register.
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(candidate_push && candidate_count == 5'(CANDIDATE_DEPTH) && !candidate_pop));
+      assert (!(candidate_issue && candidate_count == 5'(CANDIDATE_DEPTH) && !output_load));
     end
   end
 

@@ -1,4 +1,8 @@
-// Record FIFO in flops, one clock gate an entry
+// Record FIFO in flops, one clock gate an entry. The head is kept in a
+// register of its own and refilled from the next entry or from the pushed
+// record, so the output sees no pointer mux. Every update is worked out both
+// for a cycle in which the output register loads and for one in which it
+// holds, and output_load, which comes late from rec_ready, only picks one.
 
 module lrm_record_fifo #(
   parameter int DEPTH = 8,
@@ -8,39 +12,87 @@ module lrm_record_fifo #(
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   scan_en,
-  input  logic                   push,
+
+  // The output register loads in this cycle
+  input  logic                   output_load,
+
+  // Push and pop when it loads, and push when it holds
+  input  logic                   push_on_load,
+  input  logic                   pop_on_load,
+  input  logic                   push_on_hold,
   input  logic [WIDTH-1:0]       push_data,
-  input  logic                   pop,
+
   output logic [WIDTH-1:0]       head_data,
+  output logic                   head_valid,
   output logic [COUNT_BITS-1:0]  count
 );
 
   localparam int INDEX_BITS = $clog2(DEPTH);
 
   logic [DEPTH-1:0][WIDTH-1:0] entries;
-  logic [INDEX_BITS-1:0]  head;
+  logic [INDEX_BITS-1:0]  second;
   logic [INDEX_BITS-1:0]  tail;
+  logic                   several;
+  logic                   push;
+  logic                   pop;
+  logic [WIDTH-1:0]       second_data;
+  logic [WIDTH-1:0]       refill_data;
+  logic [WIDTH-1:0]       hold_data;
+
+  // Outcomes of the cycle
+  logic [COUNT_BITS-1:0]  count_load;
+  logic [COUNT_BITS-1:0]  count_hold;
+  logic                   valid_load;
+  logic                   valid_hold;
+  logic                   several_load;
+  logic                   several_hold;
 
   function automatic logic [INDEX_BITS-1:0] next_index(input logic [INDEX_BITS-1:0] index);
     return (index == INDEX_BITS'(DEPTH - 1)) ? '0 : index + INDEX_BITS'(1);
   endfunction
 
+  function automatic logic [COUNT_BITS-1:0] count_after(
+    input logic [COUNT_BITS-1:0]  value,
+    input logic                   add,
+    input logic                   remove
+  );
+    return value + COUNT_BITS'(add) - COUNT_BITS'(remove);
+  endfunction
+
+  assign push = output_load ? push_on_load : push_on_hold;
+  assign pop = output_load && pop_on_load;
+
+  // Count and flags for both outcomes
+  assign count_load = count_after(count, push_on_load, pop_on_load);
+  assign count_hold = count_after(count, push_on_hold, 1'b0);
+  assign valid_load = count_load != '0;
+  assign valid_hold = count_hold != '0;
+  assign several_load = count_load > COUNT_BITS'(1);
+  assign several_hold = count_hold > COUNT_BITS'(1);
+
+  // Pointers. The head's own entry is never read again, so only second, the
+  // entry after it, is kept.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head <= '0;
+      second <= INDEX_BITS'(1);
       tail <= '0;
       count <= '0;
+      head_valid <= 1'b0;
+      several <= 1'b0;
     end else begin
       if (push) begin
         tail <= next_index(tail);
       end
       if (pop) begin
-        head <= next_index(head);
+        second <= next_index(second);
       end
-      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+      count <= output_load ? count_load : count_hold;
+      head_valid <= output_load ? valid_load : valid_hold;
+      several <= output_load ? several_load : several_hold;
     end
   end
 
+  // Entries
   for (genvar entry = 0; entry < DEPTH; entry++) begin : gen_entry
     logic             entry_clock;
     logic [WIDTH-1:0] entry_data;
@@ -59,13 +111,29 @@ module lrm_record_fifo #(
     assign entries[entry] = entry_data;
   end
 
-  // Head read as an AND-OR mux, which never reads past the last entry
+  // Entry after the head, as an AND-OR mux that never reads past the last entry
   always_comb begin
-    head_data = '0;
+    second_data = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      if (head == INDEX_BITS'(entry)) begin
-        head_data = head_data | entries[entry];
+      if (second == INDEX_BITS'(entry)) begin
+        second_data = second_data | entries[entry];
       end
+    end
+  end
+
+  // Head register. A pop takes the next entry, or the pushed record when none
+  // is stored, and an empty FIFO takes the pushed record at once.
+  assign refill_data = several ? second_data : push_data;
+  assign hold_data = head_valid ? head_data : push_data;
+
+  always_ff @(posedge clk) begin
+    head_data <= pop ? refill_data : hold_data;
+  end
+
+  // A pop always finds a record
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(pop && !head_valid));
     end
   end
 

@@ -114,6 +114,8 @@ module lrm_top
   logic [15:0]                               engine_compared;
   logic                                      engine_keep_full;
   logic                                      candidate_valid;
+  logic                                      candidate_issue;
+  logic                                      candidate_event;
   logic [1:0]                                candidate_state;
   logic [3:0]                                candidate_lane;
   logic [15:0]                               candidate_id;
@@ -138,9 +140,10 @@ module lrm_top
   logic                                      record_valid;
   logic                                      port_ack;
 
-  // Core reset. The synchronized reset goes through one more register, one
-  // copy for the top and one for each slice, so that all of them leave reset
-  // in the same cycle.
+  // Core reset. The synchronized reset goes through one more register, so
+  // that the top and the slices leave reset in the same cycle. Each slice and
+  // the top get a register of their own, placed by their loads, and synthesis
+  // must keep all five rather than share one.
   lrm_reset_sync u_core_reset (
     .clk         (clk),
     .reset_in_n  (rst_n),
@@ -150,7 +153,12 @@ module lrm_top
 
   always_ff @(posedge clk) begin
     core_rst_n <= core_reset_sync_n;
-    slice_rst_n <= {SLICES{core_reset_sync_n}};
+  end
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : gen_slice_reset
+    always_ff @(posedge clk) begin
+      slice_rst_n[slice] <= core_reset_sync_n;
+    end
   end
 
   // Ingress
@@ -358,11 +366,13 @@ module lrm_top
     .keep_position      (keep_position),
     .keep_id            (keep_id),
     .candidate_valid    (candidate_valid),
+    .candidate_issue    (candidate_issue),
     .candidate_state    (candidate_state),
     .candidate_lane     (candidate_lane),
     .candidate_id       (candidate_id),
     .candidate_position (candidate_position),
     .candidate_location (candidate_location),
+    .candidate_event    (candidate_event),
     .folded_event       (folded_event),
     .hit_drop_count     (hit_drop_count)
   );
@@ -445,6 +455,7 @@ module lrm_top
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
     .candidate_valid    (candidate_valid),
+    .candidate_issue    (candidate_issue),
     .candidate_state    (candidate_state),
     .candidate_lane     (candidate_lane),
     .candidate_id       (candidate_id),
@@ -493,7 +504,7 @@ module lrm_top
     .engine_busy      (engine_busy),
     .record_waiting   (record_waiting),
     .beat_event       (beat_valid),
-    .candidate_event  (candidate_valid),
+    .candidate_event  (candidate_event),
     .match_event      (match_event),
     .match_length     (match_length),
     .window_event     (match_event && match_reason == REASON_WINDOW),

@@ -211,6 +211,7 @@ module lrm_verify
   logic [POSITION_BITS-1:0]  keep_waiting_position;
   logic [15:0]               keep_waiting_id;
   logic [2:0]                keep_head;
+  logic [POSITION_BITS-1:0]  keep_head_position;
   logic [2:0]                keep_tail;
   logic [3:0]                keep_count;
 
@@ -743,9 +744,9 @@ module lrm_verify
           if (keep_count == 4'd0 && !keep_waiting && !keep_valid) begin
             engine_state <= ENGINE_IDLE;
           end else if (head_checked && head_after_end) begin
-            hit_position <= keep_positions[keep_head];
+            hit_position <= keep_head_position;
             hit_id <= keep_ids[keep_head];
-            start_q <= keep_positions[keep_head] - POSITION_BITS'(63);
+            start_q <= keep_head_position - POSITION_BITS'(63);
             length_q <= '0;
             continued_q <= 1'b0;
             step <= STEP_WINDOW;
@@ -763,7 +764,7 @@ module lrm_verify
   // Kept hits, in the order of their positions. The head is checked against
   // the match one cycle ahead of its use. The match end only moves forward
   // while a match runs, so a head found compared stays compared.
-  assign head_offset = keep_positions[keep_head] - start_q;
+  assign head_offset = keep_head_position - start_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n || keep_clear || keep_pop || keep_count == 4'd0) begin
@@ -823,6 +824,18 @@ module lrm_verify
     if (keep_push) begin
       keep_positions[keep_tail] <= keep_waiting_position;
       keep_ids[keep_tail] <= keep_waiting_id;
+    end
+  end
+
+  // The head's position is kept in a register of its own, so the head check
+  // starts at a flop rather than behind the 8:1 mux. A pop refills it from
+  // the next entry, or from the hit being pushed when none is stored, and an
+  // empty list takes the waiting hit at once.
+  always_ff @(posedge clk) begin
+    if (keep_pop && keep_count > 4'd1) begin
+      keep_head_position <= keep_positions[keep_head + 3'd1];
+    end else if (keep_pop || keep_count == 4'd0) begin
+      keep_head_position <= keep_waiting_position;
     end
   end
 
