@@ -76,7 +76,20 @@ area is standard cells without taps, in um2; utilization is the flow's.
      - 26 of 30, 16 of 20 caught
      -
 
+   * - `top_candidate_split`_
+     - top
+     - f27b92b
+     - placement
+     - +7.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 31,634
+     - 20.6% of spine rows
+
 .. _slice_first_synthesis: slice_first_synthesis.rst
+.. _top_candidate_split: top_candidate_split.rst
 .. _top_first_mutants: top_first_mutants.rst
 .. _slice_first_placement: slice_first_placement.rst
 .. _slice_hit_budget: slice_first_placement.rst

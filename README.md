@@ -23,15 +23,15 @@ Nothing is signed off yet.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, slice | 714 ps | placed WNS +14.5 ps, ideal clocks | runs/slice_first_placement.rst |
-| Core clock at SS, top | 714 ps | placed WNS -182.7 ps, ideal clocks | runs/top_first_placement.rst |
+| Core clock at SS, top | 714 ps | placed WNS +7.1 ps, ideal clocks | runs/top_candidate_split.rst |
 | Hold at FF | met | not run (no clock tree yet) | |
 | Probes per cycle | L = 16, at least 99% | 15.98 (99.9%) | bench, test=workload |
 | Beat in to candidate out | at most 12 cycles | 12 | bench, all runs |
-| SLVT share | at most 28% of cells | slice 0%, top 16.4% | placement runs |
+| SLVT share | at most 28% of cells | slice 0%, top 15.9% | placement runs |
 | Slice utilization | 56% at routing | 54.2% at placement | runs/slice_first_placement.rst |
 | Channel between slices | at most 12 um | 11.95 um (floorplan) | runs/top_first_placement.rst |
 | Static IR drop | 3% per rail | not run | |
-| Cells | about 290,000 | slice 41,548 placed (x4), top 29,424 placed | placement runs |
+| Cells | about 290,000 | 197,826 placed: slice 41,548 (x4), top 31,634 | placement runs |
 
 ## Status
 
@@ -41,8 +41,8 @@ reference model and the self-checking bench (12 runs, all passing), the
 constraints by mode at both levels and the flow through placement at both
 levels.
 
-Open: the top's placed timing (-182.7 ps, RTL changes under way), clock trees,
-routing, GDS and sign-off at both levels, the functional ECO and hand-off.
+Open: clock trees, routing, GDS and sign-off at both levels, the project's
+own sign-off scripts, RTL freeze, the functional ECO and hand-off.
 The misses that sign-off sees stand in `signoff/pending`.
 
 ## Using the repository
