@@ -27,3 +27,4 @@ signoff_run = $(SIGNOFF) run $(1) $(2)
 
 # Equivalence of the placed netlists
 include tools/eqcheck.mk
+include tools/checks.mk
