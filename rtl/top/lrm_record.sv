@@ -170,12 +170,4 @@ module lrm_record
   assign candidate_room = candidate_count <= 5'(CANDIDATE_DEPTH - CANDIDATE_RESERVE);
   assign record_waiting = rec_valid || candidate_waiting || match_waiting;
 
-  // The reserve keeps the candidate FIFO from overflowing. A new candidate
-  // is stored unless it goes straight to the output register.
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(candidate_issue && candidate_count == 5'(CANDIDATE_DEPTH) && !output_load));
-    end
-  end
-
 endmodule

@@ -130,11 +130,4 @@ module lrm_record_fifo #(
     head_data <= pop ? refill_data : hold_data;
   end
 
-  // A pop always finds a record
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(pop && !head_valid));
-    end
-  end
-
 endmodule

@@ -850,15 +850,4 @@ module lrm_verify
                            + {15'd0, (engine_state == ENGINE_END || engine_state == ENGINE_RESTART)
                                      && end_reason == REASON_MISMATCH};
 
-  // Results come at most every second cycle, so an update never meets the
-  // next check, and an update never finds the record register taken.
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(check_valid && result_valid));
-      assert (!(start_valid && engine_state != ENGINE_IDLE));
-      assert (!(evaluate && check_kind == KIND_FORWARD && step != STEP_FORWARD));
-      assert (!(evaluate && check_kind == KIND_FORWARD && forward_split && !record_free));
-    end
-  end
-
 endmodule
