@@ -10,7 +10,8 @@ SLICE := $(BUILD)/slice
 SLICE_STAMPS := $(SLICE)/stamps
 SLICE_LOGS := $(SLICE)/logs
 
-.PHONY: slice-synth slice-floorplan slice-place slice-check slice-early
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-gds slice-views slice-signoff \
+        slice-check slice-early
 
 # A stage runs only when the content of its inputs or its command changed. Its
 # stamp holds the sum of both, and make's dates only decide when to look. The
@@ -70,6 +71,54 @@ $(SLICE_STAMPS)/detail_place: $(SLICE_STAMPS)/repair flow/slice/detail_place.tcl
 
 slice-place: $(SLICE_STAMPS)/detail_place
 
+# Slice clock tree and its repair
+$(SLICE_STAMPS)/cts: $(SLICE_STAMPS)/detail_place flow/slice/cts.tcl $(SLICE_SETUP)
+	$(call stage,$@,$(SLICE)/7_place.odb $(filter-out $<,$^),$(SLICE)/8_cts.odb,$(call pnr_run,flow/slice/cts.tcl) > $(SLICE_LOGS)/cts.log 2>&1)
+
+$(SLICE_STAMPS)/cts_repair: $(SLICE_STAMPS)/cts flow/slice/cts_repair.tcl $(SLICE_SETUP)
+	$(call stage,$@,$(SLICE)/8_cts.odb $(filter-out $<,$^),$(SLICE)/9_cts_repair.odb,$(call pnr_run,flow/slice/cts_repair.tcl) > $(SLICE_LOGS)/cts_repair.log 2>&1)
+
+$(SLICE_STAMPS)/shift_hold: $(SLICE_STAMPS)/cts_repair flow/slice/shift_hold.tcl $(SLICE_SETUP)
+	$(call stage,$@,$(SLICE)/9_cts_repair.odb $(filter-out $<,$^),$(SLICE)/10_shift_hold.odb,$(call pnr_run,flow/slice/shift_hold.tcl) > $(SLICE_LOGS)/shift_hold.log 2>&1)
+
+slice-cts: $(SLICE_STAMPS)/shift_hold
+
+# Slice routing, fill and the final database
+$(SLICE_STAMPS)/global_route: $(SLICE_STAMPS)/shift_hold flow/slice/global_route.tcl $(SLICE_SETUP)
+	$(call stage,$@,$(SLICE)/10_shift_hold.odb $(filter-out $<,$^),$(SLICE)/11_global_route.odb,$(call pnr_run,flow/slice/global_route.tcl) > $(SLICE_LOGS)/global_route.log 2>&1)
+
+$(SLICE_STAMPS)/antenna: $(SLICE_STAMPS)/global_route flow/slice/antenna.tcl $(SLICE_SETUP)
+	$(call stage,$@,$(SLICE)/11_global_route.odb $(filter-out $<,$^),$(SLICE)/12_antenna.odb,$(call pnr_run,flow/slice/antenna.tcl) > $(SLICE_LOGS)/antenna.log 2>&1)
+
+$(SLICE_STAMPS)/detail_route: $(SLICE_STAMPS)/antenna flow/slice/detail_route.tcl $(SLICE_SETUP)
+	$(call stage,$@,$(SLICE)/12_antenna.odb $(filter-out $<,$^),$(SLICE)/14_route_repair.odb,$(call pnr_run,flow/slice/detail_route.tcl) > $(SLICE_LOGS)/detail_route.log 2>&1)
+
+$(SLICE_STAMPS)/fill: $(SLICE_STAMPS)/detail_route flow/slice/fill.tcl $(SLICE_SETUP)
+	$(call stage,$@,$(SLICE)/14_route_repair.odb $(filter-out $<,$^),$(SLICE)/final/lrm_slice.def,$(call pnr_run,flow/slice/fill.tcl) > $(SLICE_LOGS)/fill.log 2>&1)
+
+slice-route: $(SLICE_STAMPS)/fill
+
+# Slice GDS, streamed by KLayout with the kit's cell layouts
+KLAYOUT ?= klayout
+SLICE_GDS := $(SLICE)/final/lrm_slice.gds
+
+$(SLICE_STAMPS)/gds: $(SLICE_STAMPS)/fill flow/slice/gds.py
+	$(call stage,$@,$(SLICE)/final/lrm_slice.def $(filter-out $<,$^),$(SLICE_GDS),$(KLAYOUT) -zz -r flow/slice/gds.py -rd in_def=$(SLICE)/final/lrm_slice.def -rd out_gds=$(SLICE_GDS) > $(SLICE_LOGS)/gds.log 2>&1)
+
+slice-gds: $(SLICE_STAMPS)/gds
+
+# Slice views for the top, one session a corner
+SLICE_CORNERS := SS TT FF
+
+$(SLICE_STAMPS)/views_%: $(SLICE_STAMPS)/fill flow/slice/views.tcl $(SLICE_SETUP)
+	$(call stage,$@,$(SLICE)/final/lrm_slice.odb $(filter-out $<,$^),$(SLICE)/views/lrm_slice_$*.lib,CORNER=$* $(call pnr_run,flow/slice/views.tcl) > $(SLICE_LOGS)/views_$*.log 2>&1)
+
+slice-views: $(addprefix $(SLICE_STAMPS)/views_,$(SLICE_CORNERS))
+
+# Slice sign-off, every check in both modes and at every corner
+slice-signoff: slice-gds
+	$(call signoff_run,signoff/lrm_slice.toml,--out $(SLICE)/signoff)
+
 # Slice checks
 slice-check: slice-place
 	CHECK_LEVEL=slice CHECK_DB=$(SLICE)/7_place.odb $(call pnr_run,flow/common/check_floorplan.tcl)
@@ -82,3 +131,182 @@ slice-early: slice-place
 .PHONY: ci
 ci:
 	scripts/ci_steps.sh scripts/ci_steps.txt
+
+# Own checks
+# Each prints a short report and fails on a miss. The layout checks read each
+# level's last database. The simulations and flat timing read each level's
+# netlist and parasitics from a folder laid out as sign-off writes it
+# (layout/final.v, parasitics/CORNER.spef). Until the levels are signed off,
+# those folders are made from the placed databases, with parasitics estimated
+# from placement and ideal clocks in flat timing.
+.PHONY: check-scan check-xprop check-flat-timing check-utilization check-channel check-slvt check-clocks \
+        own-checks signoff
+
+CHECKS := $(BUILD)/checks
+CHECK_THREADS ?= 4
+CHECK_SLICE_DB ?= $(SLICE)/7_place.odb
+CHECK_TOP_DB ?= $(BUILD)/top/4_place.odb
+CHECK_SLICE_OUT ?= $(CHECKS)/placed/lrm_slice
+CHECK_TOP_OUT ?= $(CHECKS)/placed/lrm_top
+FLAT_CLOCKS ?= ideal
+
+# Bars
+UTILIZATION_LIMIT := 56
+CHANNEL_LIMIT := 12
+SLVT_LIMIT := 28
+CLOCK_OFFSET_LIMIT := 30
+
+# Placed stand-ins for the signed-off folders
+# They take seconds, so they are written anew for every check that reads them,
+# and no check makes a level's database. The estimates use one set of wire
+# values, so one file serves both corners.
+.PHONY: check-always
+check-always:
+
+$(CHECKS)/placed/lrm_slice/layout/final.v: check-always
+	@mkdir -p $(@D)
+	NETLIST_DB=$(CHECK_SLICE_DB) NETLIST_FILE=$@ $(call pnr_run,flow/common/write_netlist.tcl) > $(@D)/netlist.log 2>&1
+
+$(CHECKS)/placed/lrm_top/layout/final.v: check-always
+	@mkdir -p $(@D)
+	NETLIST_DB=$(CHECK_TOP_DB) NETLIST_FILE=$@ $(call pnr_run,flow/common/write_netlist.tcl) > $(@D)/netlist.log 2>&1
+
+$(CHECKS)/placed/lrm_slice/parasitics/SS.spef: check-always
+	@mkdir -p $(@D)
+	CHECK_DB=$(CHECK_SLICE_DB) CHECK_SPEF=$@ $(call pnr_run,flow/checks/estimate_parasitics.tcl) > $(@D)/estimate.log 2>&1
+
+$(CHECKS)/placed/lrm_top/parasitics/SS.spef: check-always
+	@mkdir -p $(@D)
+	CHECK_DB=$(CHECK_TOP_DB) CHECK_SPEF=$@ $(call pnr_run,flow/checks/estimate_parasitics.tcl) > $(@D)/estimate.log 2>&1
+
+$(CHECKS)/placed/%/parasitics/FF.spef: $(CHECKS)/placed/%/parasitics/SS.spef
+	cp $< $@
+
+CHECK_SLICE_NETLIST := $(CHECK_SLICE_OUT)/layout/final.v
+CHECK_TOP_NETLIST := $(CHECK_TOP_OUT)/layout/final.v
+CHECK_PARASITICS := $(foreach level,$(CHECK_SLICE_OUT) $(CHECK_TOP_OUT),$(level)/parasitics/SS.spef $(level)/parasitics/FF.spef)
+
+# Simulation models: cells from their Liberty, the clock gate and the SRAMs
+CHECK_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CHECK_CELL_LIBS = $(foreach flavor,LVT RVT SLVT, \
+    $(CHECK_LIB_DIR)/asap7sc7p5t_SEQ_$(flavor)_SS_nldm_220123.lib \
+    $(CHECK_LIB_DIR)/asap7sc7p5t_INVBUF_$(flavor)_SS_nldm_220122.lib.gz \
+    $(CHECK_LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavor)_SS_nldm_211120.lib.gz \
+    $(CHECK_LIB_DIR)/asap7sc7p5t_AO_$(flavor)_SS_nldm_211120.lib.gz \
+    $(CHECK_LIB_DIR)/asap7sc7p5t_OA_$(flavor)_SS_nldm_211120.lib.gz)
+CHECK_MODELS := $(CHECKS)/models/cells.v $(CHECKS)/models/clock_gates.v models/ICGx1_ASAP7_75t_R.sv \
+    models/fakeram_256x128.sv models/fakeram7_256x256.sv models/fakeregfile_128x64.sv
+
+$(CHECKS)/models/cells.v: tools/checks.mk
+	@mkdir -p $(@D)
+	@echo "cell models: $@"
+	@$(call cell_models,$(CHECK_CELL_LIBS),$@) > $(@D)/cells.log 2>&1
+
+# Repair may size the clock gates. Every size and flavour has the pins and the
+# function of ICGx1_ASAP7_75t_R, so each gets that model under its own name.
+$(CHECKS)/models/clock_gates.v: Makefile
+	@mkdir -p $(@D)
+	@echo "clock gate models: $@"
+	@names=$$(zcat -f $(CHECK_CELL_LIBS) | sed -n 's/^ *cell *( *\(ICG[A-Za-z0-9_]*\) *).*/\1/p' | sort -u); \
+	{ echo "// generated by make from the kit's Liberty, every clock gate as models/ICGx1_ASAP7_75t_R.sv"; \
+	  for name in $$names; do \
+	      [ $$name = ICGx1_ASAP7_75t_R ] && continue; \
+	      printf 'module %s (output GCLK, input ENA, input SE, input CLK);\n' $$name; \
+	      printf '  ICGx1_ASAP7_75t_R u_cell (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));\nendmodule\n'; \
+	  done; } > $@
+
+# Scan flops in a netlist
+scan_flops = $$(grep -cE '^\s*SDF[HL]x[0-9]+_ASAP7_75t_(L|R|SL)\s' $(1))
+
+# $(call check_sim,NAME,FILES,TOP,PLUSARGS): one simulation, its lines shown
+define check_sim
+@mkdir -p $(CHECKS)/sim
+@printf '%s\n' $(2) > $(CHECKS)/sim/$(1).f
+@echo "$(1): $(call sim_run,$(CHECKS)/sim/$(1).f,$(3),1) in $(CHECKS)/sim/$(1).log"
+@$(call sim_run,$(CHECKS)/sim/$(1).f,$(3),1) $(SIM_GATE_OPTIONS) $(4) > $(CHECKS)/sim/$(1).log 2>&1; \
+    status=$$?; \
+    grep -E '(scan|xprop): ' $(CHECKS)/sim/$(1).log || tail -n 20 $(CHECKS)/sim/$(1).log; \
+    exit $$status
+endef
+
+# Scan shift through every chain, the slice alone and the top with its slices
+check-scan: $(CHECK_MODELS) $(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST) tests/scan/scan_tb.sv
+	$(call check_sim,scan_slice,$(CHECK_MODELS) $(CHECK_SLICE_NETLIST) tests/scan/scan_tb.sv,scan_tb, \
+	    +flops=$(call scan_flops,$(CHECK_SLICE_NETLIST)))
+	$(call check_sim,scan_top,+define+SCAN_TOP $(CHECK_MODELS) $(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST) \
+	    tests/scan/scan_tb.sv,scan_tb,+flops=$(call scan_flops,$(CHECK_TOP_NETLIST)) \
+	    +slice_flops=$(call scan_flops,$(CHECK_SLICE_NETLIST)))
+
+# Four-state reset of the top with its slices
+check-xprop: $(CHECK_MODELS) $(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST) tests/xprop/xprop_tb.sv
+	$(call check_sim,xprop,$(CHECK_MODELS) $(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST) tests/xprop/xprop_tb.sv,xprop_tb,)
+
+# Flat timing across the hierarchy, one mode and corner a session
+FLAT_RUNS := func_SS func_FF shift_SS shift_FF
+FLAT_ENV = FLAT_TOP=$(CHECK_TOP_OUT) FLAT_SLICE=$(CHECK_SLICE_OUT) FLAT_CLOCKS=$(FLAT_CLOCKS)
+
+check-flat-timing: $(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_PARASITICS)
+	@mkdir -p $(CHECKS)/flat
+	@status=0; \
+	for run in $(FLAT_RUNS); do \
+	    rm -f $(CHECKS)/flat/$$run.txt; \
+	    $(FLAT_ENV) FLAT_MODE=$${run%_*} FLAT_CORNER=$${run#*_} FLAT_REPORT=$(CHECKS)/flat/$$run.txt \
+	        $(call pnr_run,flow/checks/flat_timing.tcl) > $(CHECKS)/flat/$$run.log 2>&1 || status=1; \
+	    sed 1d $(CHECKS)/flat/$$run.txt 2>/dev/null || tail -n 5 $(CHECKS)/flat/$$run.log; \
+	done; \
+	exit $$status
+
+# Clock arrival at the registers of both levels, from flat timing at SS
+check-clocks: $(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_PARASITICS)
+	@mkdir -p $(CHECKS)/flat
+	@rm -f $(CHECKS)/flat/clocks.txt
+	@$(FLAT_ENV) FLAT_CLOCKS=propagated FLAT_MODE=func FLAT_CORNER=SS CLOCK_LIMIT=$(CLOCK_OFFSET_LIMIT) CLOCK_REPORT=$(CHECKS)/flat/clocks.txt \
+	    $(call pnr_run,flow/checks/clock_arrival.tcl) > $(CHECKS)/flat/clocks.log 2>&1; \
+	    status=$$?; \
+	    sed 1d $(CHECKS)/flat/clocks.txt 2>/dev/null || tail -n 5 $(CHECKS)/flat/clocks.log; \
+	    exit $$status
+
+# Layout figures
+# $(call check_layout,NAME,ENVIRONMENT,SCRIPT): the script's own lines, or the
+# end of its log if it stopped before it printed any
+define check_layout
+@mkdir -p $(CHECKS)/layout
+@$(2) $(call pnr_run,$(3)) > $(CHECKS)/layout/$(1).log 2>&1; \
+    status=$$?; \
+    grep -E '^[a-z]+: ' $(CHECKS)/layout/$(1).log || tail -n 5 $(CHECKS)/layout/$(1).log; \
+    exit $$status
+endef
+
+check-utilization:
+	$(call check_layout,utilization,CHECK_DB=$(CHECK_SLICE_DB) CHECK_LIMIT=$(UTILIZATION_LIMIT),flow/checks/utilization.tcl)
+
+check-channel:
+	$(call check_layout,channel,CHECK_DB=$(CHECK_TOP_DB) CHECK_LIMIT=$(CHANNEL_LIMIT),flow/checks/channel.tcl)
+
+check-slvt:
+	$(call check_layout,slvt_slice,CHECK_DB=$(CHECK_SLICE_DB) CHECK_LIMIT=$(SLVT_LIMIT) \
+	    CHECK_REPORT=$(CHECKS)/layout/slvt_slice.txt,flow/checks/slvt_share.tcl)
+	$(call check_layout,slvt_top,CHECK_DB=$(CHECK_TOP_DB) CHECK_LIMIT=$(SLVT_LIMIT) \
+	    CHECK_REPORT=$(CHECKS)/layout/slvt_top.txt CHECK_SLICE_REPORT=$(CHECKS)/layout/slvt_slice.txt,flow/checks/slvt_share.tcl)
+
+# Every own check, each run to its end
+OWN_CHECKS := check-utilization check-channel check-slvt check-scan check-xprop check-flat-timing check-clocks
+$(OWN_CHECKS): PNR_THREADS = $(CHECK_THREADS)
+
+own-checks:
+	$(MAKE) -k $(OWN_CHECKS)
+
+# Sign-off of both levels from their GDS, then the own checks on the same layout
+# signoff writes each level's final netlist and parasitics to build/signoff/NAME,
+# and the own checks read them there.
+SIGNED_OFF := CHECK_SLICE_DB=$(SLICE)/final/lrm_slice.odb CHECK_TOP_DB=$(BUILD)/top/final/lrm_top.odb \
+    CHECK_SLICE_OUT=$(BUILD)/signoff/lrm_slice CHECK_TOP_OUT=$(BUILD)/signoff/lrm_top FLAT_CLOCKS=propagated
+
+signoff:
+	$(MAKE) slice-gds slice-views
+	$(MAKE) top-gds
+	@status=0; \
+	$(call signoff_run,signoff/lrm_slice.toml,) || status=1; \
+	$(call signoff_run,signoff/lrm_top.toml,) || status=1; \
+	$(MAKE) own-checks $(SIGNED_OFF) || status=1; \
+	exit $$status

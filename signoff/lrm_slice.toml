@@ -15,9 +15,29 @@ sdc = ["constraints/lrm_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/lrm_slice_shift.sdc"]
 
+[[allow]]
+what = "unread_input"
+names = ["csr_addr[0]", "csr_addr[1]"]
+reason = "registers are 32-bit words at byte addresses, and the interface specification ignores address bits 1 and 0"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no reset synchronizer for test_mode to bypass, and the port stays so that both levels share one test interface"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]
+
+# The slice is tested where it stands, in the top's bench, so the top's
+# macros need their models here too.
+[[macro]]
+name = "fakeram7_256x256"
+model = ["models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }

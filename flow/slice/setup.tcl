@@ -33,25 +33,38 @@ proc read_physical {} {
     read_lef $platform/lef/fakeram_256x128.lef
 }
 
-# SS only, and the SRAM's typical view last
-proc read_libraries {} {
+# SS alone up to the tree, SS and FF together after it. The SRAM has only a
+# typical view, which serves every corner and is read last.
+proc corner_libraries {corner} {
     global platform flavours
     set lib_dir $platform/lib/NLDM
+    set files {}
     foreach vt [string map {L LVT R RVT SL SLVT} $flavours] {
-        read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-        read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-        read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-        read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-        read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+        lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+        lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+        lappend files $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+        lappend files $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+        lappend files $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
     }
-    read_liberty $lib_dir/fakeram_256x128.lib
+    lappend files $lib_dir/fakeram_256x128.lib
+    return $files
+}
+
+proc read_libraries {{corners SS}} {
+    set several [expr {[llength $corners] > 1}]
+    if {$several} { define_corners {*}$corners }
+    foreach corner $corners {
+        foreach file [corner_libraries $corner] {
+            if {$several} { read_liberty -corner $corner $file } else { read_liberty $file }
+        }
+    }
 }
 
 # SLVT stays barred until a repair asks for it, so that it goes only where
 # LVT and RVT cannot close a path.
-proc read_timing {} {
+proc read_timing {{sdc constraints/lrm_slice_func.sdc}} {
     global platform signal_layers clock_layers barred_cells
-    read_sdc constraints/lrm_slice_func.sdc
+    read_sdc $sdc
     source $platform/setRC.tcl
     if {[llength [[ord::get_db_block] getTrackGrids]]} {
         set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -73,11 +86,37 @@ proc repair_setup {} {
     }
 }
 
+# Clock tree
+# Clock wires are estimated on M5, where the tree is routed, not at the
+# platform's mean of 51 ohm/um.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root BUFx12_ASAP7_75t_L
+set clock_skew 25
+
+# Hold repair aims past zero at FF, because extracted wires and the top's flat
+# timing read hold inside the slice a few ps worse than the estimates do.
+set hold_margin 15
+
+# Timing behind the tree
+# The SDC is read again once the tree stands, so that every port delay counts
+# from a register near the mean clock arrival, at each corner.
+proc read_tree_timing {parasitics {sdc constraints/lrm_slice_func.sdc}} {
+    global clock_wire_layer
+    read_timing $sdc
+    set_wire_rc -clock -layer $clock_wire_layer
+    set_propagated_clock [all_clocks]
+    {*}$parasitics
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+}
+
 # Counts, utilization and slack of a stage
 proc report_stage {stage {timed 1}} {
     global report_dir
     set block [ord::get_db_block]
-    set classes [dict create flops 0 xor 0 buffers 0 inverters 0 clock_gates 0 taps 0 macros 0 other 0]
+    set classes [dict create flops 0 xor 0 buffers 0 inverters 0 clock_gates 0 taps 0 fill 0 macros 0 other 0]
     set slvt 0
     set cells 0
     set area 0.0
@@ -85,6 +124,10 @@ proc report_stage {stage {timed 1}} {
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set name [$master getName]
+        if {[string match FILLER* $name] || [string match DECAP* $name]} {
+            dict incr classes fill
+            continue
+        }
         set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
         switch -glob $name {
             TAPCELL* { dict incr classes taps; continue }
@@ -110,6 +153,7 @@ proc report_stage {stage {timed 1}} {
     if {$timed} {
         lappend lines [format "%-12s %7.1f ps" wns [sta::worst_slack -max]]
         lappend lines [format "%-12s %7.1f ps" tns [sta::total_negative_slack -max]]
+        lappend lines [format "%-12s %7.1f ps" hold [sta::worst_slack -min]]
     }
     set report [open $report_dir/$stage.txt w]
     puts $report [join $lines \n]

@@ -1,0 +1,138 @@
+# Slice clock tree
+
+source flow/slice/setup.tcl
+read_db $build_dir/7_place.odb
+read_libraries
+read_timing
+set_wire_rc -clock -layer $clock_wire_layer
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# ECO leaf
+# The pending-insert valid bit is never gated, and the ECO's wait count joins
+# its leaf. The placer pulls it west towards its scan neighbour, so it goes to
+# the middle of the arbiter gates that it feeds, and the tree then gives it a
+# leaf among the arbiters.
+set band_bottom 84.0
+set band_top 121.2
+set pending [$block findInst {u_master.pending_valid$_SDFF_PP0_}]
+if {$pending eq "NULL"} { error "no pending-insert valid flop" }
+set loads {}
+set nets [list [[$pending findITerm QN] getNet]]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match {BUF*} [[$inst getMaster] getName]] || [string match {INV*} [[$inst getMaster] getName]]} {
+            lappend nets [[$inst findITerm Y] getNet]
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set y [expr {double($y) / $dbu}]
+        if {$y >= $band_bottom && $y <= $band_top} { lappend loads [list [expr {double($x) / $dbu}] $y] }
+    }
+}
+if {![llength $loads]} { error "the pending-insert valid bit reaches no arbiter" }
+set x [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 0 }]] / [llength $loads]}]
+set y [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 1 }]] / [llength $loads]}]
+$pending setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+detailed_placement
+lassign [$pending getLocation] x y
+puts [format "pending-insert valid bit placed at %.1f %.1f, among %d arbiter gates" \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $loads]]
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root -max_skew $clock_skew
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM clock pins on an earlier branch
+# The tree gives each SRAM a leaf buffer of its own beside its clock pin and
+# balances it to the registers. That leaf is then moved up the tree, a net at a
+# time, until the SRAM clocks at least ram_lead before it did. The read path to
+# the hit register gains that time and the SRAM's inputs gain hold margin,
+# while the short address path from the request register gives it up. A north
+# SRAM's clock pin lies at the far end of its channel, so the wire up there can
+# eat the gain of a level, and it may have to climb two.
+set ram_lead 30.0
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
+    return ""
+}
+set rams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128"} { lappend rams $inst }
+}
+foreach inst $rams {
+    set pin [$inst findITerm clk]
+    set sink [get_pins [$inst getName]/clk]
+    set leaf [clock_driver [$pin getNet]]
+    if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
+        error "[$inst getName] has no clock buffer of the tree"
+    }
+    if {[llength [[$pin getNet] getITerms]] > 2} {
+        insert_buffer -buffer_cell [[$leaf getMaster] getName] -load_pins [list [$inst getName]/clk] \
+            -buffer_name clkbuf_ram -net_name clk_ram
+        estimate_parasitics -placement
+        set leaf [clock_driver [$pin getNet]]
+    }
+    set aim [expr {[get_property $sink arrival_max_rise] - $ram_lead}]
+    set input [$leaf findITerm A]
+    while {[get_property $sink arrival_max_rise] > $aim} {
+        set driver [clock_driver [$input getNet]]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            error "no tree net ahead of [$inst getName] clocks it $ram_lead ps earlier"
+        }
+        set branch [[$driver findITerm A] getNet]
+        $input disconnect
+        $input connect $branch
+        estimate_parasitics -placement
+    }
+}
+detailed_placement
+check_placement -verbose
+
+# Port delays from the built tree, for the stage's report
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc constraints/lrm_slice_func.sdc
+set_propagated_clock [all_clocks]
+report_clock_skew -digits 1 > $report_dir/cts_skew.txt
+report_clock_skew -hold -digits 1 >> $report_dir/cts_skew.txt
+report_clock_latency -digits 1 >> $report_dir/cts_skew.txt
+
+# Clock arrival at each SRAM against its bank's registers
+set earliest {}
+foreach sink [all_registers -clock_pins] {
+    if {![regexp {^gen_bank\[(\d+)\]\.u_bank\.} [get_full_name $sink] -> bank]} continue
+    if {[string match *.u_sram.* [get_full_name $sink]]} continue
+    set arrival [get_property $sink arrival_max_rise]
+    if {![dict exists $earliest $bank] || $arrival < [dict get $earliest $bank]} { dict set earliest $bank $arrival }
+}
+set lines [list "# generated by flow/slice/cts.tcl"]
+foreach inst $rams {
+    regexp {gen_bank\\?\[(\d+)\\?\]} [$inst getName] -> bank
+    set ram [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+    lappend lines [format "bank %2d  SRAM %6.1f ps  earliest bank register %6.1f ps" $bank $ram [dict get $earliest $bank]]
+}
+
+# The ECO leaf
+set leaf [[$pending findITerm CLK] getNet]
+foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        lassign [$driver getLocation] x y
+        lappend lines [format "pending-insert valid leaf %s (%s) at %.1f %.1f drives %d pins" \
+            [$driver getName] [[$driver getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+            [expr {[llength [$leaf getITerms]] - 1}]]
+    }
+}
+set report [open $report_dir/cts_rams.txt w]
+puts $report [join $lines \n]
+close $report
+puts [join $lines \n]
+
+report_stage cts
+write_db $build_dir/8_cts.odb
