@@ -63,8 +63,8 @@ endef
 
 # The last database of each level's flow, and the stamp or file that make
 # brings up to date first
-EQUIV_SLICE_DB ?= build/slice/7_place.odb
-EQUIV_SLICE_STAGE ?= build/slice/stamps/detail_place
+EQUIV_SLICE_DB ?= build/slice/final/lrm_slice.odb
+EQUIV_SLICE_STAGE ?= build/slice/stamps/fill
 EQUIV_TOP_DB ?= build/top/4_place.odb
 
 equiv_default_goal := $(.DEFAULT_GOAL)
