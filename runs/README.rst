@@ -88,7 +88,20 @@ area is standard cells without taps, in um2; utilization is the flow's.
      - 31,634
      - 20.6% of spine rows
 
+   * - `slice_first_signoff`_
+     - slice
+     - 392da5d
+     - GDS, sign-off OPEN
+     - +5.0
+     - 0
+     - +15.9
+     - 0
+     - 0
+     - 49,444
+     - 55.64%
+
 .. _slice_first_synthesis: slice_first_synthesis.rst
+.. _slice_first_signoff: slice_first_signoff.rst
 .. _top_candidate_split: top_candidate_split.rst
 .. _top_first_mutants: top_first_mutants.rst
 .. _slice_first_placement: slice_first_placement.rst
