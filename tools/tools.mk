@@ -10,6 +10,9 @@ SYNTH_THREADS ?= 8
 PNR_THREADS ?= 8
 export SYNTH_THREADS
 
+# The router's own commands behind the layout steps, sourced by the stages
+export PNR_HOOKS := tools/pnr_hooks.tcl
+
 # $(call synth_run,SCRIPT,WORDS): a synthesis script, with words for its $argv
 synth_run = $(SYNTH) $(1) $(2)
 

@@ -1,0 +1,43 @@
+# laypnr's own commands behind the layout steps that the flow calls by name
+
+# Clock tree with a bound on skew
+# Without -max_skew the tree builder spends skew on timing.
+proc bounded_skew_tree {buffers root skew} {
+    clock_tree_synthesis -buf_list $buffers -root_buf $root -max_skew $skew
+}
+
+# Slew, capacitance and fanout repair, nets of case-analysis ports included
+proc limit_repair_with_case_ports {} {
+    repair_design -case_ports
+}
+
+# Failing paths of each register, as JSON
+proc failing_path_report {file} {
+    report_failing_paths -slack_max 0 -file $file
+}
+
+# Extraction of the routed wires, straight into the timer
+# The rules stay set, so that the estimates inside the routed repair foretell
+# extraction, and the repair starts from this extraction.
+proc routed_extraction {rules} {
+    set_extraction_rules_file $rules
+    extract_parasitics -for_timing -ext_model_file $rules
+}
+
+# Every net extracted exactly, for the stage's reports
+# A plain extraction refuses a route that still has shorts or opens, and this
+# one only warns, so such a route still gets its timing reported.
+proc exact_routed_extraction {rules} {
+    extract_parasitics -for_timing -exact -ext_model_file $rules
+}
+
+# Repair on extracted wires, routed and extracted again after each round
+proc routed_timing_repair {setup_margin hold_margin rules drc_report} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $rules] -route_args [list -output_drc $drc_report]
+}
+
+# Router check of a routed design, opens and dead ends included
+proc route_check_only {drc_report} {
+    detailed_route -check_only -output_drc $drc_report
+}
