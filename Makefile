@@ -43,7 +43,7 @@ $(SLICE_STAMPS)/synth: $(SLICE_RTL) $(SLICE_SDC) tools/synth_slice.tcl
 slice-synth: $(SLICE_STAMPS)/synth
 
 # Slice floorplan, power grid and scan swap
-SLICE_SETUP := flow/slice/setup.tcl $(SLICE_SDC)
+SLICE_SETUP := flow/slice/setup.tcl $(SLICE_SDC) $(PNR_HOOKS)
 
 $(SLICE_STAMPS)/floorplan: $(SLICE_STAMPS)/synth flow/slice/floorplan.tcl $(SLICE_SETUP)
 	$(call stage,$@,$(SLICE_NETLIST) $(filter-out $<,$^),$(SLICE)/1_floorplan.odb,$(call pnr_run,flow/slice/floorplan.tcl) > $(SLICE_LOGS)/floorplan.log 2>&1)

@@ -44,7 +44,7 @@ lassign [$pending getLocation] x y
 puts [format "pending-insert valid bit placed at %.1f %.1f, among %d arbiter gates" \
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $loads]]
 
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root -max_skew $clock_skew
+bounded_skew_tree $clock_buffers $clock_root $clock_skew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

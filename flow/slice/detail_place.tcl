@@ -18,6 +18,6 @@ estimate_parasitics -placement
 report_stage placed
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 \
     > $report_dir/placed_paths.txt
-report_failing_paths -slack_max 0 -file $report_dir/placed_failing.json
+failing_path_report $report_dir/placed_failing.json
 write_db $build_dir/7_place.odb
 write_def $build_dir/lrm_slice_placed.def

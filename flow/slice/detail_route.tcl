@@ -14,18 +14,16 @@ write_db $build_dir/13_route.odb
 # the sign-off extraction, which read a beat input path 6 ps slower than this
 # one.
 set rules $platform/rcx_patterns.rules
-set_extraction_rules_file $rules
-extract_parasitics -for_timing -ext_model_file $rules
+routed_extraction $rules
 puts [format "routed: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
-repair_routed_timing -setup_margin 12 -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
-    -route_args [list -output_drc $report_dir/route_drc.rpt]
+routed_timing_repair 12 $hold_margin $rules $report_dir/route_drc.rpt
 
 # Extraction drops the router's metal patches, so the database is routed once
 # more and written before the last extraction.
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 write_db $build_dir/14_route_repair.odb
 
-extract_parasitics -for_timing -exact -ext_model_file $rules
+exact_routed_extraction $rules
 report_stage route
 foreach corner {SS FF} {
     report_checks -corner $corner -path_delay max -group_path_count 10 -format end -digits 1 \

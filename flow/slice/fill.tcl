@@ -11,7 +11,7 @@ filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* D
     DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose
-detailed_route -check_only -output_drc $report_dir/fill_drc.rpt
+route_check_only $report_dir/fill_drc.rpt
 
 set final_dir $build_dir/final
 file mkdir $final_dir

@@ -14,7 +14,14 @@ read_timing
 # 4906 sites of 0.054 um give 264.92 um: four facing pairs of 53.44 um and a
 # pin strip of 51.16 um. The 1.08 um margin on the west keeps the edge pins
 # clear of the M6 straps.
-initialize_floorplan -site asap7sc7p5t -rows 760 -sites 4906 -core_space {0 0 1.08 0}
+set site_width 0.054
+set row_height 0.27
+set west_margin 1.08
+set core_width [expr {4906 * $site_width}]
+set core_height [expr {760 * $row_height}]
+set die_width [expr {$core_width + $west_margin}]
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $core_height] \
+    -core_area [list $west_margin 0 $die_width $core_height]
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

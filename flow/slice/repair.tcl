@@ -11,7 +11,7 @@ estimate_parasitics -placement
 # scan_en is under case analysis in both modes, and it drives every scan flop
 # and clock gate, so its net is buffered like the others.
 buffer_ports
-repair_design -case_ports
+limit_repair_with_case_ports
 estimate_parasitics -placement
 
 repair_setup

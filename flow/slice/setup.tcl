@@ -5,6 +5,9 @@ set build_dir build/slice
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
+# Steps that take the router's own commands
+source $::env(PNR_HOOKS)
+
 # Routing and cells
 set signal_layers M2-M6
 set clock_layers M4-M6

@@ -1,5 +1,5 @@
 # Slice views for the top: Liberty at one corner a session, and the abstract
-# CORNER=SS|TT|FF laypnr -exit flow/slice/views.tcl
+# CORNER names the corner (SS, TT or FF)
 
 source flow/slice/setup.tcl
 set corner $::env(CORNER)
