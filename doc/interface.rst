@@ -356,7 +356,9 @@ arrived (*idle*), or when the engine falls more than 96 beats behind the
 newest accepted beat (*lag*). At *length* the engine issues the record and
 continues at once with the next byte on the same distance, as a new record
 with the same id and the continued flag set. At any other end it issues the
-record and is free.
+record and is free. A lag end can also come before the window has been
+compared (a record of length 0 with end reason *lag*) or during the backward
+extension, when the delay line no longer holds the new side.
 
 While a match runs, the engine keeps up to eight hits of state *ahead*, in
 the order of their positions. A kept hit is dropped once the engine has
@@ -526,7 +528,9 @@ Top registers:
 
 ``START_BEAT_LO`` and ``START_BEAT_HI`` read the number of the next beat. A
 write to them takes effect only while no beat has been accepted since the
-last core reset, and is ignored afterwards.
+last core reset, and is ignored afterwards. A write that takes effect in the
+cycle in which the first beat after a reset is accepted still counts, and
+that beat gets the written number.
 
 Slice registers, at ``16'h1000 + 16'h0100 * s`` plus the offset, for slice s
 from 0 to 3:
