@@ -100,7 +100,20 @@ area is standard cells without taps, in um2; utilization is the flow's.
      - 49,444
      - 55.64%
 
+   * - `bench_second_pass`_
+     - both
+     - 76bc344
+     - mutants, coverage
+     -
+     -
+     -
+     -
+     -
+     - top 30 of 30, 20 of 20
+     -
+
 .. _slice_first_synthesis: slice_first_synthesis.rst
+.. _bench_second_pass: bench_second_pass.rst
 .. _slice_first_signoff: slice_first_signoff.rst
 .. _top_candidate_split: top_candidate_split.rst
 .. _top_first_mutants: top_first_mutants.rst

@@ -17,33 +17,41 @@ slice, drawn by `flow/common/picture.tcl`.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`).
-Nothing is signed off yet.
+Figures come from the runs named in the last column (records in `runs/`),
+made on the commits those records name. The slice passed every check of its
+whole sign-off run but the record of its figures, which is now committed;
+the top is not signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, slice | 714 ps | placed WNS +14.5 ps, ideal clocks | runs/slice_first_placement.rst |
-| Core clock at SS, top | 714 ps | placed WNS +7.1 ps, ideal clocks | runs/top_candidate_split.rst |
-| Hold at FF | met | not run (no clock tree yet) | |
+| Core clock at SS, slice | 714 ps | routed setup slack +5.0 ps (sign-off) | runs/slice_first_signoff.rst |
+| Hold at FF, slice | met | +15.9 ps (sign-off) | runs/slice_first_signoff.rst |
+| Core clock at SS, top | 714 ps | placed WNS +7.1 ps with ideal clocks; the routed top misses by far (see Status) | runs/top_candidate_split.rst |
 | Probes per cycle | L = 16, at least 99% | 15.98 (99.9%) | bench, test=workload |
 | Beat in to candidate out | at most 12 cycles | 12 | bench, all runs |
-| SLVT share | at most 28% of cells | slice 0%, top 15.9% | placement runs |
-| Slice utilization | 56% at routing | 54.2% at placement | runs/slice_first_placement.rst |
-| Channel between slices | at most 12 um | 11.95 um (floorplan) | runs/top_first_placement.rst |
-| Static IR drop | 3% per rail | not run | |
-| Cells | about 290,000 | 197,826 placed: slice 41,548 (x4), top 31,634 | placement runs |
+| SLVT share | at most 28% of cells | slice 0%, top 17.6% (placed) | own check on the placed levels |
+| Slice utilization | 56% at routing | 55.64% (sign-off) | runs/slice_first_signoff.rst |
+| Channel between slices | at most 12 um | 11.95 um | own check on the placed top |
+| Static IR drop | 3% per rail | slice 0.474% of its 1% share; top not closed | runs/slice_first_signoff.rst |
+| Mutants caught | 26 of 30, 14 of 20 | top 30 of 30 and 20 of 20 | runs/bench_second_pass.rst |
+| Coverage | 90% of lines and branches | top 99.8% and 98.8%, slice 100% | runs/bench_second_pass.rst |
+| Cells | about 290,000 | 197,826 placed without taps: slice 41,548 (x4), top 31,634 | placement runs |
 
 ## Status
 
 Closed: the specification (doc/interface.rst), the plan (doc/plan.rst), the
 review table (doc/design_review.rst), the full RTL of both levels, the
-reference model and the self-checking bench (12 runs, all passing), the
-constraints by mode at both levels and the flow through placement at both
-levels.
+reference model and the self-checking bench (12 runs, all passing, with
+mutants and coverage in CI), the constraints by mode at both levels, the
+flow through placement at both levels, and the slice's flow through
+routing, GDS and its views for the top, with a whole sign-off run.
 
-Open: clock trees, routing, GDS and sign-off at both levels, the project's
-own sign-off scripts, RTL freeze, the functional ECO and hand-off.
-The misses that sign-off sees stand in `signoff/pending`.
+Open: the top's clock tree and routing do not close yet. Its first whole
+sign-off run on a routed top failed with setup slack -600 ps at SS (the
+verify cache's read path into the engine, and the stream outputs that the
+reset gates) and hold slack -24 ps; see signoff/pending. Also open: flat timing
+and the clock check across both levels on routed data, RTL freeze, the
+functional ECO and hand-off. CI routes the slice and places the top.
 
 ## Using the repository
 
