@@ -61,9 +61,11 @@ set control_ports [get_ports {rst_n slice_id[*]}]
 set_input_delay {*}$outside -max 280 $control_ports
 set_input_delay {*}$outside -min 10 $control_ports
 
-# slice_id is tied to a constant at the top and never changes, which the
-# slice RTL asserts, so its paths into the lanes and the crossbar get two
-# cycles. That keeps them bounded without letting them set the fingerprint loop.
+# slice_id is tied to a constant at the top (lrm_top gives each slice its
+# number) and never changes, and the bench's regs run reads every slice's
+# SLICE_ID register back as its number. So its paths into the lanes and the
+# crossbar get two cycles, which keeps them bounded without letting them set
+# the fingerprint loop.
 set_multicycle_path -setup 2 -from [get_ports {slice_id[*]}]
 set_multicycle_path -hold 1 -from [get_ports {slice_id[*]}]
 

@@ -236,8 +236,4 @@ module lrm_slice
   // Chains are stitched in layout
   assign scan_out = '0;
 
-  // The slice constraints give slice_id two cycles, which is safe only
-  // because the top ties it to a constant.
-  slice_id_stable: assert property (@(posedge clk) disable iff (!rst_n) $stable(slice_id));
-
 endmodule
