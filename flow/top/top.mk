@@ -1,4 +1,4 @@
-# Top level: synthesis, floorplan, placement and their checks
+# Top level: synthesis to GDS, sign-off, and the checks of the placed top
 # Included by the root Makefile after tools/tools.mk.
 
 TOP_BUILD := build/top
@@ -6,11 +6,21 @@ TOP_RTL := $(wildcard rtl/common/*.sv rtl/top/*.sv)
 TOP_SDC := $(wildcard constraints/lrm_top_*.sdc)
 TOP_NETLIST := $(TOP_BUILD)/synth/lrm_top.v
 
-# Slice views, made from the slice's placed database. Giving SLICE_LIB
-# empty on the command line synthesizes the top with black-box slices.
-# The SS view's session also writes the abstract.
-SLICE_DB ?= build/slice/7_place.odb
+# Slice views
+# SLICE_VIEW_SOURCE=final reads the views that the slice's flow writes from
+# its routed database, and is taken once they exist. SLICE_VIEW_SOURCE=placed
+# makes views here from the slice's placed database, with an ideal clock, so
+# that the top can run before the slice is routed. Giving SLICE_LIB empty on
+# the command line synthesizes the top with black-box slices.
+SLICE_FINAL_VIEWS := build/slice/views
+SLICE_GDS_FINAL := build/slice/final/lrm_slice.gds
+SLICE_VIEW_SOURCE ?= $(if $(wildcard $(SLICE_FINAL_VIEWS)/lrm_slice_SS.lib),final,placed)
+ifeq ($(SLICE_VIEW_SOURCE),final)
+SLICE_VIEWS ?= $(SLICE_FINAL_VIEWS)
+else
 SLICE_VIEWS ?= $(TOP_BUILD)/slice_views
+endif
+SLICE_DB ?= build/slice/7_place.odb
 SLICE_LEF ?= $(SLICE_VIEWS)/lrm_slice.lef
 SLICE_LIB ?= $(SLICE_VIEWS)/lrm_slice_SS.lib
 
@@ -18,15 +28,29 @@ SLICE_LIB ?= $(SLICE_VIEWS)/lrm_slice_SS.lib
 $(TOP_BUILD)/%: SYNTH_THREADS = 4
 $(TOP_BUILD)/%: PNR_THREADS = 4
 
-TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB)
+TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) \
+          SLICE_VIEWS=$(SLICE_VIEWS)
 
-.PHONY: top-synth top-floorplan top-place top-slice-views top-check top-early
+.PHONY: top-synth top-floorplan top-place top-slice-views top-check top-early \
+        top-cts top-route top-gds top-signoff
 
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_BUILD)/3_scan.odb
 top-place: $(TOP_BUILD)/4_place.odb top-slice-views
 top-slice-views: $(SLICE_LEF) $(SLICE_VIEWS)/lrm_slice_SS.lib $(SLICE_VIEWS)/lrm_slice_TT.lib $(SLICE_VIEWS)/lrm_slice_FF.lib
 
+# The slice's GDS comes from its own flow
+$(SLICE_GDS_FINAL):
+	$(MAKE) slice-gds
+
+ifeq ($(SLICE_VIEW_SOURCE),final)
+# The slice's final views come from its own flow
+$(SLICE_VIEWS)/lrm_slice_%.lib:
+	$(MAKE) slice-views
+
+$(SLICE_VIEWS)/lrm_slice.lef:
+	$(MAKE) slice-views
+else
 # The slice's placed database comes from its own flow
 $(SLICE_DB):
 	$(MAKE) slice-place
@@ -38,9 +62,21 @@ $(SLICE_VIEWS)/lrm_slice_%.lib: $(SLICE_DB) flow/top/slice_views.tcl $(wildcard 
 	    $(call pnr_run,flow/top/slice_views.tcl) > $(SLICE_VIEWS)/views_$*.log 2>&1
 
 $(SLICE_VIEWS)/lrm_slice.lef: $(SLICE_VIEWS)/lrm_slice_SS.lib
+endif
+
+# The view source is recorded, so that a change of source alone rebuilds
+# the top from synthesis on
+TOP_VIEW_RECORD := $(TOP_BUILD)/slice_view_source.txt
+
+$(TOP_VIEW_RECORD): FORCE
+	@mkdir -p $(@D)
+	@echo "$(SLICE_VIEWS)" | cmp -s - $@ || echo "$(SLICE_VIEWS)" > $@
+
+.PHONY: FORCE
+FORCE:
 
 # Synthesis
-$(TOP_NETLIST): tools/synth_top.tcl $(TOP_RTL) $(TOP_SDC) $(SLICE_LIB)
+$(TOP_NETLIST): tools/synth_top.tcl $(TOP_RTL) $(TOP_SDC) $(SLICE_LIB) $(TOP_VIEW_RECORD)
 	mkdir -p $(TOP_BUILD)/synth
 	$(call synth_run,tools/synth_top.tcl,$(TOP_BUILD)/synth $(SLICE_LIB) $(if $(SLICE_LIB),$(SLICE_LEF))) > $(TOP_BUILD)/synth/synth.log 2>&1
 
@@ -57,6 +93,47 @@ $(TOP_BUILD)/3_scan.odb: $(TOP_BUILD)/2_power.odb flow/top/scan.tcl
 # Placement, scan chains and repair
 $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_scan.odb flow/top/place.tcl flow/top/scan_chains.tcl $(TOP_SDC)
 	$(TOP_ENV) $(call pnr_run,flow/top/place.tcl) > $(TOP_BUILD)/4_place.log 2>&1
+
+# Clock tree and the repair behind it, at SS and FF
+TOP_CORNER_VIEWS := flow/top/corners.tcl flow/top/wires.tcl $(PNR_HOOKS) \
+                    $(SLICE_VIEWS)/lrm_slice_SS.lib $(SLICE_VIEWS)/lrm_slice_FF.lib
+
+$(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_place.odb flow/top/cts.tcl flow/top/libraries.tcl $(TOP_CORNER_VIEWS) $(TOP_SDC)
+	$(TOP_ENV) $(call pnr_run,flow/top/cts.tcl) > $(TOP_BUILD)/5_cts.log 2>&1
+
+$(TOP_BUILD)/6_cts_repair.odb: $(TOP_BUILD)/5_cts.odb flow/top/cts_repair.tcl $(TOP_CORNER_VIEWS) $(TOP_SDC)
+	$(TOP_ENV) $(call pnr_run,flow/top/cts_repair.tcl) > $(TOP_BUILD)/6_cts_repair.log 2>&1
+
+top-cts: $(TOP_BUILD)/6_cts_repair.odb
+
+# Global route, antennas, detailed route and fill
+$(TOP_BUILD)/7_global_route.odb: $(TOP_BUILD)/6_cts_repair.odb flow/top/global_route.tcl $(TOP_CORNER_VIEWS) $(TOP_SDC)
+	$(TOP_ENV) $(call pnr_run,flow/top/global_route.tcl) > $(TOP_BUILD)/7_global_route.log 2>&1
+
+$(TOP_BUILD)/8_antenna.odb: $(TOP_BUILD)/7_global_route.odb flow/top/antenna.tcl $(TOP_CORNER_VIEWS) $(TOP_SDC)
+	$(TOP_ENV) $(call pnr_run,flow/top/antenna.tcl) > $(TOP_BUILD)/8_antenna.log 2>&1
+
+$(TOP_BUILD)/9_route.odb: $(TOP_BUILD)/8_antenna.odb flow/top/detail_route.tcl $(TOP_CORNER_VIEWS) $(TOP_SDC)
+	$(TOP_ENV) $(call pnr_run,flow/top/detail_route.tcl) > $(TOP_BUILD)/9_route.log 2>&1
+
+$(TOP_BUILD)/final/lrm_top.def: $(TOP_BUILD)/9_route.odb flow/top/fill.tcl flow/top/libraries.tcl $(PNR_HOOKS)
+	$(TOP_ENV) $(call pnr_run,flow/top/fill.tcl) > $(TOP_BUILD)/10_fill.log 2>&1
+
+top-route: $(TOP_BUILD)/final/lrm_top.def
+
+# GDS, merged with the slice's own by KLayout. The SRAMs have no layout.
+KLAYOUT ?= klayout
+
+$(TOP_BUILD)/final/lrm_top.gds: $(TOP_BUILD)/final/lrm_top.def flow/top/gds.py $(SLICE_LEF) $(SLICE_GDS_FINAL)
+	$(KLAYOUT) -zz -r flow/top/gds.py -rd in_def=$< -rd slice_lef=$(SLICE_LEF) -rd slice_gds=$(SLICE_GDS_FINAL) \
+	    -rd out_gds=$@ > $(TOP_BUILD)/11_gds.log 2>&1
+
+top-gds: $(TOP_BUILD)/final/lrm_top.gds
+
+# Sign-off, every check in both modes and at every corner. The levels check
+# reads the slice's own whole run.
+top-signoff: top-gds
+	$(call signoff_run,signoff/lrm_top.toml,--out $(TOP_BUILD)/signoff)
 
 # Checks of the placed top
 top-check: PNR_THREADS = 4
