@@ -112,7 +112,20 @@ area is standard cells without taps, in um2; utilization is the flow's.
      - top 30 of 30, 20 of 20
      -
 
+   * - `top_first_route`_
+     - top
+     - 3e0baf7
+     - detailed route, sign-off FAIL
+     - -425.2
+     - -52,855
+     - -11.9
+     - 2,020 gcells
+     - 14,123
+     - 43,749
+     -
+
 .. _slice_first_synthesis: slice_first_synthesis.rst
+.. _top_first_route: top_first_route.rst
 .. _bench_second_pass: bench_second_pass.rst
 .. _slice_first_signoff: slice_first_signoff.rst
 .. _top_candidate_split: top_candidate_split.rst
