@@ -26,7 +26,7 @@ the top is not signed off.
 |---|---|---|---|
 | Core clock at SS, slice | 714 ps | routed setup slack +5.0 ps (sign-off) | runs/slice_first_signoff.rst |
 | Hold at FF, slice | met | +15.9 ps (sign-off) | runs/slice_first_signoff.rst |
-| Core clock at SS, top | 714 ps | placed WNS +7.1 ps with ideal clocks; the routed top misses by far (see Status) | runs/top_candidate_split.rst |
+| Core clock at SS, top | 714 ps | placed WNS +7.1 ps with ideal clocks; routed -425.2 ps | runs/top_candidate_split.rst, runs/top_first_route.rst |
 | Probes per cycle | L = 16, at least 99% | 15.98 (99.9%) | bench, test=workload |
 | Beat in to candidate out | at most 12 cycles | 12 | bench, all runs |
 | SLVT share | at most 28% of cells | slice 0%, top 17.6% (placed) | own check on the placed levels |
@@ -46,10 +46,11 @@ mutants and coverage in CI), the constraints by mode at both levels, the
 flow through placement at both levels, and the slice's flow through
 routing, GDS and its views for the top, with a whole sign-off run.
 
-Open: the top's clock tree and routing do not close yet. Its first whole
-sign-off run on a routed top failed with setup slack -600 ps at SS (the
-verify cache's read path into the engine, and the stream outputs that the
-reset gates) and hold slack -24 ps; see signoff/pending. Also open: flat timing
+Open: the top's routing does not close yet. Global route overflows in the
+west logic column at the mouth of the channel between the west slices, the
+detailed route stops with 14,123 violations, and setup at SS misses by up to
+425 ps (runs/top_first_route.rst); every miss stands in signoff/pending.
+Also open: flat timing
 and the clock check across both levels on routed data, RTL freeze, the
 functional ECO and hand-off. CI routes the slice and places the top.
 
