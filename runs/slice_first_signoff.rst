@@ -68,3 +68,24 @@ engine and the record FIFOs (they drive no logic). The run is repeated with
 Weak points: setup has 5 ps at SS on the ``beat_data`` inputs, whose
 external delay is 400 ps, and the layout tool's extraction read those paths
 about 7 ps better than sign-off does.
+
+Third whole run
+---------------
+
+After the slice_id assertion was dropped (commit 2cb4dec; the layout is
+byte-identical, since the assertion drives no logic) and the record row was
+committed, the whole run on that commit's build passed every check:
+
+::
+
+   PASS  slack        36 of 36 items passed, 355 s
+   PASS  gatesim      24 of 24 items passed, 1031 s
+   PASS  drc          3 of 3 items passed, 1080 s
+   PASS  mutants      2 of 2 items passed, 1084 s
+   PASS  ir           2 of 2 items passed, 1375 s
+   PASS  record       21 of 21 items passed, 0 s
+   figures: ... setup_slack_ns=0.004994 hold_slack_ns=0.015947 ... power_mw=130.68
+   SIGNOFF PASS lrm_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The mutant check left one survivor in the slice (the crossbar's insert term
+of lane 11, unreachable from the top at L = 16) and passed its bars.

@@ -18,9 +18,8 @@ slice, drawn by `flow/common/picture.tcl`.
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`),
-made on the commits those records name. The slice passed every check of its
-whole sign-off run but the record of its figures, which is now committed;
-the top is not signed off.
+made on the commits those records name. The slice is signed off: its whole
+sign-off run on commit 2cb4dec gave SIGNOFF PASS. The top is not signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -44,7 +43,7 @@ review table (doc/design_review.rst), the full RTL of both levels, the
 reference model and the self-checking bench (12 runs, all passing, with
 mutants and coverage in CI), the constraints by mode at both levels, the
 flow through placement at both levels, and the slice's flow through
-routing, GDS and its views for the top, with a whole sign-off run.
+routing, GDS and its views for the top, with SIGNOFF PASS.
 
 Open: the top's routing does not close yet. Global route overflows in the
 west logic column at the mouth of the channel between the west slices, the
