@@ -91,7 +91,7 @@ area is standard cells without taps, in um2; utilization is the flow's.
    * - `slice_first_signoff`_
      - slice
      - 392da5d
-     - GDS, sign-off OPEN
+     - GDS, SIGNOFF PASS
      - +5.0
      - 0
      - +15.9
