@@ -59,7 +59,7 @@ define equiv_level
     exit $$status
 endef
 
-.PHONY: slice-eqcheck top-eqcheck
+.PHONY: slice-equivalence top-equivalence
 
 # The last database of each level's flow, and the stamp or file that make
 # brings up to date first
@@ -70,12 +70,12 @@ EQUIV_TOP_DB ?= build/top/4_place.odb
 equiv_default_goal := $(.DEFAULT_GOAL)
 
 # Slice: the SRAMs are boxes of their library
-slice-eqcheck: $(EQUIV_SLICE_STAGE) designs/lrm_slice.json tools/eqcheck_job.py flow/common/write_netlist.tcl
+slice-equivalence: $(EQUIV_SLICE_STAGE) designs/lrm_slice.json tools/eqcheck_job.py flow/common/write_netlist.tcl
 	$(call equiv_level,slice,designs/lrm_slice.json,$(EQUIV_SLICE_DB),build/slice/synth/stages, \
 	    $(EQUIV_CELL_LIBS) $(EQUIV_LIB_DIR)/fakeram_256x128.lib,)
 
 # Top: the slices are black boxes on both sides, compared at their pins
-top-eqcheck: $(EQUIV_TOP_DB) design.json tools/eqcheck_job.py flow/common/write_netlist.tcl
+top-equivalence: $(EQUIV_TOP_DB) design.json tools/eqcheck_job.py flow/common/write_netlist.tcl
 	$(call equiv_level,top,design.json,$(EQUIV_TOP_DB),build/top/synth/stages, \
 	    $(EQUIV_CELL_LIBS) $(EQUIV_LIB_DIR)/fakeram7_256x256.lib $(EQUIV_LIB_DIR)/fakeregfile_128x64.lib,lrm_slice)
 
