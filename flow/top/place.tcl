@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] libraries.tcl]
 read_db $::env(TOP_BUILD)/3_scan.odb
+source $::env(PNR_HOOKS)
 read_sdc constraints/lrm_top_func.sdc
 source [file join [file dirname [info script]] wires.tcl]
 
@@ -18,7 +19,7 @@ source [file join [file dirname [info script]] scan_chains.tcl]
 # It reaches every scan flop and clock gate, so it must get its buffer tree.
 buffer_ports
 estimate_parasitics -placement
-repair_design -case_ports
+limit_repair_with_case_ports
 detailed_placement
 
 # Setup repair on the placed wires
