@@ -25,7 +25,7 @@ sign-off run on commit 2cb4dec gave SIGNOFF PASS. The top is not signed off.
 |---|---|---|---|
 | Core clock at SS, slice | 714 ps | routed setup slack +5.0 ps (sign-off) | runs/slice_first_signoff.rst |
 | Hold at FF, slice | met | +15.9 ps (sign-off) | runs/slice_first_signoff.rst |
-| Core clock at SS, top | 714 ps | placed WNS +7.1 ps with ideal clocks; routed -425.2 ps | runs/top_candidate_split.rst, runs/top_first_route.rst |
+| Core clock at SS, top | 714 ps | placed WNS +7.1 ps on the placed slice's views, -17.2 ps on the routed slice's views, ideal clocks; routed -425.2 ps | runs/top_candidate_split.rst, runs/top_first_route.rst |
 | Probes per cycle | L = 16, at least 99% | 15.98 (99.9%) | bench, test=workload |
 | Beat in to candidate out | at most 12 cycles | 12 | bench, all runs |
 | SLVT share | at most 28% of cells | slice 0%, top 17.6% (placed) | own check on the placed levels |
