@@ -51,3 +51,33 @@ fingerprint buses cross the verify cache on M5 to M7 as the plan says, and
 judge that at global route with no overflow before any detailed route; give
 the reset-gated outputs a constraint that counts from the pin, not the tree;
 and strap the delay line's grid to M7.
+
+Placement density, tried on a scratch copy of the placement script only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Density
+     - Over-capacity gcells at global route
+     - Router violations
+     - Sign-off setup at SS
+   * - 0.6 (committed)
+     - 2,020
+     - 14,123
+     - -295 ps
+   * - 0.45
+     - 28
+     - 1,790
+     - -236 ps
+   * - 0.35
+     - 28
+     - 1,910
+     - not run
+
+At 0.45 the remaining misses are mostly ``rec_ready`` into the record unit,
+M6 at the verify cache's faces and M4 at the delay line's pins. Giving
+``rst_n`` and ``reg_rst_n`` a plain input delay on their clock, in place of
+the mean-arrival reference, moved the reset-gated outputs from -601 to
+-55 ps on the flow's estimate after the tree. Identical detailed routes
+gave 7,214, 29,905 and 14,123 violations, so that stage does not repeat
+while it is this congested.
