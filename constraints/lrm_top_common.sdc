@@ -65,8 +65,11 @@ set_output_delay {*}$register_outside -max $test_budget [get_ports {scan_out[47]
 set_output_delay {*}$register_outside -min 0 [get_ports {scan_out[47]}]
 
 # Resets
-set_input_delay {*}$core_outside 0 [get_ports rst_n]
-set_input_delay {*}$register_outside 0 [get_ports reg_rst_n]
+# The resets are counted from their pins, not from the tree: their bounds
+# below ignore clock latency, and a reference pin's latency would stay in
+# those paths. Only the synchronized release is a clocked path.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 
 # rst_n is asserted asynchronously. It clears its synchronizer at once and
 # forces in_ready and rec_valid low through AND gates, which must happen
