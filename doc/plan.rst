@@ -650,18 +650,27 @@ each layer (7.5 tracks of M4 or 5.6 of M6). The slice routes up to M6.
 The top
 ~~~~~~~
 
-In the spine the eight verify-cache macros form a block in the middle, two
-columns of four back to back with their pins facing outward. The block is 66.5
-um wide and 336 um tall. A logic column of about 25 um runs on each side,
-between the cache and that side's slices (66.5 + 2 x 25 = 116.5 of the 120
-um). Each column holds half of the exchange and of the candidate logic, for
-its side. The exchange register bits of the lanes on one side sit in the
-column of that side. Each fingerprint then crosses the cache block once, over
-the macros on M5 to M7, on its way to the slices of the other side.
+In the spine the eight verify-cache macros form two columns of four, 33 um
+wide and 336 um tall, with their pins facing inward onto a logic column of
+28 um in the middle of the spine. The middle column holds the verify engine
+and the cache's write path, so a read of any bank reaches the engine without
+crossing a macro. A side column of about 12 um runs between each cache column
+and that side's slices (66.5 + 28 + 2 x 12.7 = 120 um). The exchange register
+bits of the lanes on one side sit in the column of that side. Each
+fingerprint then crosses the cache once, over the macros on M6, on its way to
+the slices of the other side.
+
+The first layout had the two columns back to back with their pins facing
+outward. A read of an east bank then crossed the cache twice in one cycle,
+once for the bank select and once for the data, among about 3,600 nets that
+crossed it, and on global routes the worst read path had 188 um of wire for
+12 um of distance and missed setup by 405 ps. With the pins facing the middle
+the same netlist missed by 147 ps on global routes, on other paths.
 
 The rest of the height of the spine, about 100 um, is mostly at the south end.
-The ingress, the delay line, the verify engine and the record output fill the
-full spine width there, next to the stream pins. The register port sits at the
+The ingress, the delay line and the record output fill the full spine width
+there, next to the stream pins. The delay line's two halves stand under the
+cache columns with their pins facing the middle column too. The register port sits at the
 north end. The top routes up to M7, and M8 and M9 carry power.
 
 The streams' 262 pins sit on the south edge of the spine, in the order that

@@ -100,26 +100,35 @@ foreach inst [instances_of $block lrm_slice] {
 puts "floorplan: spine from $spine_left to $spine_right um"
 
 # Verify cache
-# Eight macros in two columns of four, back to back in the middle of the
-# spine, pins facing outward into the logic columns. Macros 0 to 3 form the
-# west column from south to north (R0, pins west), 4 to 7 the east column
-# (MY, pins east). The block ends 26 um below the north edge, which leaves
-# the register port its strip and the south end about 80 um for ingress,
-# delay line, verify engine and record output.
+# Eight macros in two columns of four with their pins facing inward, on a
+# logic column in the middle of the spine that holds the verify engine and
+# the cache's write path. Macros 0 to 3 form the west column from south to
+# north (MY, pins east), 4 to 7 the east column (R0, pins west). With the
+# pins facing outward, as first built, the engine's read of an east bank
+# crossed the cache twice in one cycle, once for the bank select and once
+# for the data, and with about 3,600 nets crossing the cache those routes
+# detoured: the worst read path had 188 um of wire for 12 um of distance
+# and missed setup by 405 ps on global routes. The side columns, about
+# 12 um each, keep the slices' pins and their half of the exchange. The
+# block ends 26 um below the north edge, which leaves the register port its
+# strip and the south end about 80 um for ingress, delay line and record
+# output.
 lassign [master_size $block fakeram7_256x256] cache_width cache_height
 set spine_middle [expr {($spine_left + $spine_right) / 2}]
 set north_strip 26.0
+set middle_column 28.0
 set cache_bottom [on_grid [expr {$die_height - $north_strip - 4 * $cache_height}]]
-set east_column [on_grid $spine_middle]
+set middle_west [on_grid [expr {$spine_middle - $middle_column / 2}]]
+set middle_east [on_grid [expr {$spine_middle + $middle_column / 2}]]
 set index 0
 foreach inst [instances_of $block fakeram7_256x256] {
     set row [expr {$index % 4}]
     if {$index < 4} {
-        set x [expr {$east_column - [grid_span $cache_width]}]
-        set orient R0
-    } else {
-        set x $east_column
+        set x [expr {$middle_west - [grid_span $cache_width]}]
         set orient MY
+    } else {
+        set x $middle_east
+        set orient R0
     }
     set y [expr {$cache_bottom + $row * [grid_span $cache_height]}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
@@ -127,18 +136,18 @@ foreach inst [instances_of $block fakeram7_256x256] {
 }
 
 # Delay line
-# The two halves stand back to back under the verify cache, 10 um below it,
-# pins facing outward like the cache.
+# The two halves stand under the verify cache, 10 um below it, one under
+# each column with its pins facing the middle column like the cache.
 lassign [master_size $block fakeregfile_128x64] delay_width delay_height
 set delay_bottom [on_grid [expr {$cache_bottom - 10.0 - $delay_height}]]
 set index 0
 foreach inst [instances_of $block fakeregfile_128x64] {
     if {$index == 0} {
-        set x [expr {$east_column - [grid_span $delay_width]}]
-        set orient R0
-    } else {
-        set x $east_column
+        set x [expr {$middle_west - [grid_span $delay_width]}]
         set orient MY
+    } else {
+        set x $middle_east
+        set orient R0
     }
     place_macro -macro_name [$inst getName] -location [list $x $delay_bottom] -orientation $orient
     incr index

@@ -8,8 +8,12 @@ source [file join [file dirname [info script]] wires.tcl]
 
 # Global placement
 # The spine has far more room than the top's cells need, so the target
-# density only bounds local crowding.
-global_placement -timing_driven -density 0.6
+# density only bounds local crowding. At 0.6 the logic packed into the west
+# column at the mouth of the channel between the west slices, where the
+# fingerprint buses and the verify engine's rows meet, and global routing
+# overflowed 2,020 gcells there; at 0.45 it overflowed 28 (Top first pass
+# to routing, density table).
+global_placement -timing_driven -density 0.45
 
 # Scan chains by location
 source [file join [file dirname [info script]] scan_chains.tcl]

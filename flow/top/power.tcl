@@ -63,9 +63,18 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name slices -macro -cells lrm_slice -voltage_domains CORE -halo 1.0
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
-# SRAMs: their M4 supply pins meet the M5 straps
-define_pdn_grid -name srams -macro -cells {fakeram7_256x256 fakeregfile_128x64} -voltage_domains CORE -halo 2.0
+# Verify cache: its M4 supply pins meet the M5 straps
+define_pdn_grid -name srams -macro -cells fakeram7_256x256 -voltage_domains CORE -halo 2.0
 add_pdn_connect -grid srams -layers {M4 M5}
+
+# Delay line: each half is 8.4 um wide, so the spine's M5 straps at 5.4 um
+# crossed it once a net, and its M4 pins carried its current up to 4 um
+# sideways to them. The first routed top dropped 2.97% there against 2%.
+# Its own M5 straps, 1.08 um apart, shorten that and reach the M6 straps.
+define_pdn_grid -name delay_line -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo 1.0
+add_pdn_stripe -grid delay_line -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid delay_line -layers {M4 M5}
+add_pdn_connect -grid delay_line -layers {M5 M6}
 
 pdngen
 foreach keep_out $keep_outs {
