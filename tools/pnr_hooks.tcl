@@ -41,3 +41,8 @@ proc routed_timing_repair {setup_margin hold_margin rules drc_report} {
 proc route_check_only {drc_report} {
     detailed_route -check_only -output_drc $drc_report
 }
+
+# Clock tree evened out on the wires that stand, within a bound on skew
+proc even_clock_tree {skew} {
+    repair_clock_tree -max_skew $skew
+}
