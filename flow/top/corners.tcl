@@ -81,6 +81,48 @@ proc top_mean_arrival {} {
     expr {$sum / $count}
 }
 
+# The top's tree root: the first cell behind the port that is neither a
+# slice feed nor a delay buffer ahead of the root
+proc top_tree_root {} {
+    set net [[[ord::get_db_block] findBTerm clk] getNet]
+    while {1} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![string match clkbuf_feed* [[$iterm getInst] getName]]} {
+                set next [$iterm getInst]
+            }
+        }
+        if {$next eq "" || ![string match clkbuf_root_delay* [$next getName]]} {
+            return [$next getName]
+        }
+        set net [[$next findITerm Y] getNet]
+    }
+}
+
+# The top's tree is delayed at its root, a buffer at a time, until its
+# registers come within slice_step of the latest slice's registers. Then
+# the earlier slices get buffers ahead of their pins.
+proc balance_top_and_slices {parasitics} {
+    global slice_step
+    set root [top_tree_root]
+    lassign [view_insertion $::env(SLICE_VIEWS)/lrm_slice_SS.lib] earliest latest
+    set insertion [expr {($earliest + $latest) / 2}]
+    set latest_slice 0.0
+    foreach pin [get_pins u_slice_*/clk] {
+        set latest_slice [expr {max($latest_slice, [get_property $pin arrival_max_rise] + $insertion)}]
+    }
+    set added 0
+    while {[top_mean_arrival] < $latest_slice - $slice_step} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $root/A] \
+            -buffer_name clkbuf_root_delay -net_name clknet_root_delay
+        {*}$parasitics
+        incr added
+    }
+    puts [format "top tree: %d buffers ahead of its root, registers at %.1f ps, latest slice's at %.1f ps" \
+        $added [top_mean_arrival] $latest_slice]
+    balance_slice_clocks $parasitics
+}
+
 proc balance_slice_clocks {parasitics} {
     global slice_step
     lassign [view_insertion $::env(SLICE_VIEWS)/lrm_slice_SS.lib] earliest latest

@@ -41,16 +41,63 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_pins] SRAM clock pins taken off the clock net"
 
+# Slices' clock pins off the tree too
+# Left on the net, they had the builder pad the top's registers to the
+# slices' own insertion, 284 ps behind their pins, with chains of buffers
+# in every branch. Those chains spread by about 70 ps on global routes. The
+# tree is built for the top alone, and the slices get feeds of their own.
+set slice_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "lrm_slice"} {
+        set iterm [$inst findITerm clk]
+        lappend slice_pins $iterm
+        $iterm disconnect
+    }
+}
+
 # Tree
-# The slices' views give the insertion delay inside each slice, and the
-# builder balances the top's registers against the slices' registers behind
-# it, so the slices' clock pins are reached that much earlier.
+set clk_port [$block findBTerm clk]
+set clk_net [$clk_port getNet]
 bounded_skew_tree $clock_buffers $clock_root $clock_skew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+puts [format "cts: top registers at %.1f ps on the tree alone, root %s" [top_mean_arrival] [top_tree_root]]
 
-# Slices' clock pins
-balance_slice_clocks {estimate_parasitics -placement}
+# Slice feeds
+# Each runs north from the port and then across to the slice's pin, with a
+# repeater every 80 um, the first beside the port.
+proc center {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set feed_step [ord::microns_to_dbu 80.0]
+lassign [center [$clk_port getBBox]] port_x port_y
+foreach iterm $slice_pins {
+    $iterm connect $clk_net
+    lassign [center [$iterm getBBox]] pin_x pin_y
+    set across [expr {abs($pin_x - $port_x)}]
+    set length [expr {abs($pin_y - $port_y) + $across}]
+    set load "[[$iterm getInst] getName]/clk"
+    for {set rest [expr {$length - [ord::microns_to_dbu 2.0]}]} {$rest > 0} {set rest [expr {$rest - $feed_step}]} {
+        # points from the pin back to the port, so each repeater drives the last
+        set back [expr {$length - $rest}]
+        if {$back <= $across} {
+            set x [expr {$pin_x + ($port_x > $pin_x ? $back : -$back)}]
+            set y $pin_y
+        } else {
+            set x $port_x
+            set y [expr {$pin_y + ($port_y > $pin_y ? 1 : -1) * ($back - $across)}]
+        }
+        set repeater [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [list $load] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name clkbuf_feed -net_name clknet_feed]
+        set load "[$repeater getName]/A"
+    }
+}
+estimate_parasitics -placement
+
+# Slices' clock pins against the top's registers
+balance_top_and_slices {estimate_parasitics -placement}
 
 # Leaf buffers of the core clock
 # A leaf buffer drives register clock pins. Only leaves reached from the clk
@@ -102,10 +149,12 @@ puts "cts: [llength $leaves] ungated leaf buffers of clk"
 # pin clocks at least sram_lead before that leaf's registers. The read path
 # into the logic gains that time, and the SRAM's 50 ps hold on every input
 # needs fewer buffers, while the short paths into the SRAM give some up.
+# The climb stops at a net whose driver lies more than sram_reach from the
+# pin: hung on the trunk far away, the SRAMs' branches put up to 320 um of
+# wire on the trunk's nets and spread the registers' arrivals from 21 to
+# 120 ps.
 set sram_lead 30.0
-proc center {box} {
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
+set sram_reach [ord::microns_to_dbu 40.0]
 
 foreach pin $sram_pins {
     set pin_name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
@@ -139,6 +188,10 @@ foreach pin $sram_pins {
     while {[get_property [get_pins $pin_name] arrival_max_rise] > $aim} {
         set driver [driver_of [$input getNet]]
         if {$driver eq ""} {
+            break
+        }
+        lassign [center [[$driver getInst] getBBox]] driver_x driver_y
+        if {abs($driver_x - $pin_x) + abs($driver_y - $pin_y) > $sram_reach} {
             break
         }
         set upper [[$driver getInst] findITerm A]

@@ -21,6 +21,7 @@ set_global_routing_layer_adjustment M4-M7 0.0
 # The route is kept with them and left to the detailed router, and their
 # count goes into the stage summary.
 set congestion_report $::env(TOP_BUILD)/7_congestion.rpt
+file delete -force $congestion_report
 global_route -congestion_iterations 100 -congestion_report_file $congestion_report -allow_congestion -verbose
 estimate_parasitics -global_routing
 puts [format "on global routes: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
@@ -32,7 +33,13 @@ puts [format "on global routes: setup %.1f ps, hold %.1f ps" [sta::worst_slack -
 # skews that led hold repair to add over 8,000 buffers. The new and moved
 # cells are routed incrementally, so that the routes that stand are kept.
 global_route -start_incremental
-balance_slice_clocks {estimate_parasitics -global_routing}
+balance_top_and_slices {estimate_parasitics -global_routing}
+
+# The tree's deep padding branches, balanced on estimated wires, spread by
+# about 70 ps on global routes (1% to 99% of the registers' arrivals), so
+# the tree is evened out again on these wires.
+even_clock_tree $clock_skew
+estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
@@ -41,9 +48,15 @@ global_route -end_incremental -congestion_report_file $congestion_report -allow_
 estimate_parasitics -global_routing
 
 report_stage 7_global_route
+# The router writes its congestion report only where overflow is left.
+set overflow 0
+if {[file exists $congestion_report]} {
+    set channel [open $congestion_report]
+    set overflow [regexp -all {bbox = } [read $channel]]
+    close $channel
+}
 set summary [open $::env(TOP_BUILD)/7_global_route_summary.txt a]
-puts $summary [format "%-14s %7d" overflow_gcells [regexp -all {bbox = } [read [set channel [open $congestion_report]]]]]
-close $channel
+puts $summary [format "%-14s %7d" overflow_gcells $overflow]
 close $summary
 write_guides $::env(TOP_BUILD)/7_global_route.guide
 write_db $::env(TOP_BUILD)/7_global_route.odb
