@@ -72,7 +72,7 @@ add_pdn_connect -grid srams -layers {M4 M5}
 # sideways to them. The first routed top dropped 2.97% there against 2%.
 # Its own M5 straps, 1.08 um apart, shorten that and reach the M6 straps.
 define_pdn_grid -name delay_line -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo 1.0
-add_pdn_stripe -grid delay_line -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid delay_line -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 1.7 -number_of_straps 5
 add_pdn_connect -grid delay_line -layers {M4 M5}
 add_pdn_connect -grid delay_line -layers {M5 M6}
 
