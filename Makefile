@@ -117,7 +117,7 @@ slice-views: $(addprefix $(SLICE_STAMPS)/views_,$(SLICE_CORNERS))
 
 # Slice sign-off, every check in both modes and at every corner
 slice-signoff: slice-gds
-	$(call signoff_run,signoff/lrm_slice.toml,--out $(SLICE)/signoff)
+	$(call signoff_run,signoff/lrm_slice.toml,)
 
 # Slice checks
 slice-check: slice-place

@@ -133,7 +133,7 @@ top-gds: $(TOP_BUILD)/final/lrm_top.gds
 # Sign-off, every check in both modes and at every corner. The levels check
 # reads the slice's own whole run.
 top-signoff: top-gds
-	$(call signoff_run,signoff/lrm_top.toml,--out $(TOP_BUILD)/signoff)
+	$(call signoff_run,signoff/lrm_top.toml,)
 
 # Checks of the placed top
 top-check: PNR_THREADS = 4
