@@ -3,6 +3,17 @@
 // record, so the output sees no pointer mux. Every update is worked out both
 // for a cycle in which the output register loads and for one in which it
 // holds, and output_load, which comes late from rec_ready, only picks one.
+//
+// An entry's clock runs while the tail points at it, and the entry then
+// loads push_data on every edge. The count never exceeds DEPTH, so with the
+// head in its own register the tail's entry is always free, and the record
+// of a push is the last one it loads before the tail moves on. The gate's
+// enable thus comes from the tail register alone, and neither push nor
+// rec_ready reaches the entries. Gated by push itself, the gate had to see
+// that late enable one clock-tree branch early: on the first layout with
+// the verify cache's pins facing the middle, the enables of the candidate
+// FIFO missed setup by up to 147 ps on global routes, 232 ps of it the
+// gate's earlier clock.
 
 module lrm_record_fifo #(
   parameter int DEPTH = 8,
@@ -99,7 +110,7 @@ module lrm_record_fifo #(
 
     lrm_clock_gate u_gate (
       .clk       (clk),
-      .enable    (push && tail == INDEX_BITS'(entry)),
+      .enable    (tail == INDEX_BITS'(entry)),
       .scan_en   (scan_en),
       .gated_clk (entry_clock)
     );
