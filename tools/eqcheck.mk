@@ -1,4 +1,4 @@
-# Equivalence of each level's placed netlist with its RTL, by eqcheck
+# Equivalence of each level's last routed netlist with its RTL, by eqcheck
 # Included from tools/tools.mk, before the root Makefile defines the stages,
 # so the stage files are named here in full.
 
@@ -28,7 +28,7 @@ EQUIV_REMOVED_PORTS := scan_out
 equiv_job = python3 tools/eqcheck_job.py
 
 # $(call equiv_level,LEVEL,DESIGN_FILE,DATABASE,STAGES,LIBS,BLACKBOXES)
-# One run in build/eqcheck/LEVEL: the netlist from the placed database, the
+# One run in build/eqcheck/LEVEL: the netlist from the routed database, the
 # reference from the RTL, a copy of the netlist without the scan outputs, the
 # job file, then the check. Every input lies in in/ below the working folder,
 # and the tool is started from the real path, since it refuses symbolic links.
@@ -36,7 +36,7 @@ define equiv_level
 @rm -rf $(EQUIV_BUILD)/$(1)
 @mkdir -p $(EQUIV_BUILD)/$(1)/in
 @echo "$(1) equivalence: netlist of $(3)"
-@NETLIST_DB=$(3) NETLIST_FILE=$(EQUIV_BUILD)/$(1)/$(1)_placed.v \
+@NETLIST_DB=$(3) NETLIST_FILE=$(EQUIV_BUILD)/$(1)/$(1)_layout.v \
     $(PNR) -threads $(EQUIV_THREADS) -no_splash -exit flow/common/write_netlist.tcl \
     > $(EQUIV_BUILD)/$(1)/write_netlist.log 2>&1
 @echo "$(1) equivalence: reference from the sources of $(2)"
@@ -45,7 +45,7 @@ define equiv_level
     -o $(EQUIV_BUILD)/$(1)/in/ref.v --findings $(EQUIV_BUILD)/$(1)/ref_findings.txt \
     $$($(equiv_job) files $(2)) > $(EQUIV_BUILD)/$(1)/ref.log 2>&1
 @$(equiv_job) findings $(EQUIV_BUILD)/$(1)/ref_findings.txt
-@$(equiv_job) netlist $(EQUIV_BUILD)/$(1)/$(1)_placed.v $(EQUIV_BUILD)/$(1)/in/net.v \
+@$(equiv_job) netlist $(EQUIV_BUILD)/$(1)/$(1)_layout.v $(EQUIV_BUILD)/$(1)/in/net.v \
     $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS))
 @$(equiv_job) job --design $(2) --work $(EQUIV_BUILD)/$(1) --hints $(4) $(addprefix --lib ,$(5)) \
     $(addprefix --constant ,$(EQUIV_CONSTANTS)) --budget $(EQUIV_BUDGET_S) --threads $(EQUIV_THREADS)
@@ -65,7 +65,8 @@ endef
 # brings up to date first
 EQUIV_SLICE_DB ?= build/slice/final/lrm_slice.odb
 EQUIV_SLICE_STAGE ?= build/slice/stamps/fill
-EQUIV_TOP_DB ?= build/top/4_place.odb
+EQUIV_TOP_DB ?= build/top/final/lrm_top.odb
+EQUIV_TOP_STAGE ?= build/top/final/lrm_top.def
 
 equiv_default_goal := $(.DEFAULT_GOAL)
 
@@ -75,7 +76,7 @@ slice-equivalence: $(EQUIV_SLICE_STAGE) designs/lrm_slice.json tools/eqcheck_job
 	    $(EQUIV_CELL_LIBS) $(EQUIV_LIB_DIR)/fakeram_256x128.lib,)
 
 # Top: the slices are black boxes on both sides, compared at their pins
-top-equivalence: $(EQUIV_TOP_DB) design.json tools/eqcheck_job.py flow/common/write_netlist.tcl
+top-equivalence: $(EQUIV_TOP_STAGE) design.json tools/eqcheck_job.py flow/common/write_netlist.tcl
 	$(call equiv_level,top,design.json,$(EQUIV_TOP_DB),build/top/synth/stages, \
 	    $(EQUIV_CELL_LIBS) $(EQUIV_LIB_DIR)/fakeram7_256x256.lib $(EQUIV_LIB_DIR)/fakeregfile_128x64.lib,lrm_slice)
 

@@ -46,3 +46,12 @@ proc route_check_only {drc_report} {
 proc even_clock_tree {skew} {
     repair_clock_tree -max_skew $skew
 }
+
+# Repair on extracted wires that goes on for small gains
+# Area counts little at the top, whose spine is mostly free, so a ps of
+# period is priced at ten times the default in area.
+proc routed_timing_closure {setup_margin hold_margin rules drc_report} {
+    set_opt_config -area_per_period 10
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -more_rounds -all_gains \
+        -extract_args [list -ext_model_file $rules] -route_args [list -output_drc $drc_report]
+}
