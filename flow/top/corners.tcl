@@ -208,6 +208,8 @@ proc report_stage {stage} {
     lappend lines [format "%-14s %7d" cells $cells]
     lappend lines [format "%-14s %7.0f um2" cell_area $cell_area]
     lappend lines [format "%-14s %7.1f %%" slvt_share [expr {100.0 * $slvt / $cells}]]
+    lappend lines [format "%-14s %7.1f ps" wns [sta::worst_slack -max]]
+    lappend lines [format "%-14s %7.1f ps" hold [sta::worst_slack -min]]
     foreach corner {SS FF} {
         lappend lines [format "%-14s %7.1f ps" setup_$corner [sta::worst_slack -max -corner $corner]]
         lappend lines [format "%-14s %7.1f ps" tns_$corner [sta::total_negative_slack -max -corner $corner]]

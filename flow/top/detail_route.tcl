@@ -1,4 +1,4 @@
-# Top detailed route, and timing on its extracted wires
+# Top detailed route, and repair on its extracted wires
 
 source [file join [file dirname [info script]] corners.tcl]
 read_corners {SS FF}
@@ -7,12 +7,21 @@ bar_cells
 read_tree_timing constraints/lrm_top_func.sdc {estimate_parasitics -global_routing}
 
 # Route
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-    -output_drc $::env(TOP_BUILD)/9_route_drc.rpt -verbose 1
+set drc_report $::env(TOP_BUILD)/9_route_drc.rpt
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $drc_report -verbose 1
+
+# Repair on extracted wires
+# Setup and hold are read again at SS and FF on the router's wires, and each
+# round of repair is routed and extracted anew.
+set rules $platform_dir/rcx_patterns.rules
+routed_extraction $rules
+puts [format "routed: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+routed_timing_closure $setup_margin $hold_margin $rules $drc_report
+
+# Extraction drops the router's metal patches, so the database is routed once
+# more and written before the last extraction.
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $drc_report -verbose 1
 write_db $::env(TOP_BUILD)/9_route.odb
 
-# Timing on the extracted wires
-# The database is written before extraction, which drops the router's metal
-# patches.
-exact_routed_extraction $platform_dir/rcx_patterns.rules
+exact_routed_extraction $rules
 report_stage 9_route

@@ -59,6 +59,27 @@ proc grid_span {value} {
     expr {ceil($value / 0.192) * 0.192}
 }
 
+# An SRAM's pins are 24 nm squares on M4 at its edge. With an M5 track
+# through them, the router drops a via on each pin and patches its M4 toward
+# the macro's supply bars. Each SRAM is moved by less than a track so that
+# its pin edge lies 4 nm inside the nearest M5 track, and the pins are
+# reached on M4.
+proc clear_of_tracks {x orient width} {
+    set pitch 0.048
+    set offset 0.012
+    if {$orient eq "MY"} {
+        set edge [expr {$x + $width}]
+        set aim [expr {$offset - 0.004}]
+    } else {
+        set edge $x
+        set aim [expr {$offset + 0.004}]
+    }
+    set phase [expr {fmod($edge - $aim, $pitch)}]
+    if {$phase < 0} { set phase [expr {$phase + $pitch}] }
+    if {$phase > $pitch / 2} { set phase [expr {$phase - $pitch}] }
+    expr {round(($x - $phase) * 1000) / 1000.0}
+}
+
 # Slices
 # Lanes 4s to 4s+3 are computed by slice s. Slices 0 and 1 take the west
 # side and 2 and 3 the east, the lower number to the south. Each logic
@@ -131,6 +152,7 @@ foreach inst [instances_of $block fakeram7_256x256] {
         set orient R0
     }
     set y [expr {$cache_bottom + $row * [grid_span $cache_height]}]
+    set x [clear_of_tracks $x $orient $cache_width]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     incr index
 }
@@ -138,12 +160,6 @@ foreach inst [instances_of $block fakeram7_256x256] {
 # Delay line
 # The two halves stand under the verify cache, 10 um below it, one under
 # each column with its pins facing the middle column like the cache.
-# The pins are 24 nm squares on M4. On the 0.192 um grid the east half's
-# pin edge put an M5 track through every pin, so the router dropped a via
-# on each and patched its M4 into the macro's supply bars (283 violations
-# on one run). Moved 16 nm east, each pin lies between M5 tracks like the
-# west half's and is reached on M4.
-set delay_pin_shift 0.016
 lassign [master_size $block fakeregfile_128x64] delay_width delay_height
 set delay_bottom [on_grid [expr {$cache_bottom - 10.0 - $delay_height}]]
 set index 0
@@ -152,9 +168,10 @@ foreach inst [instances_of $block fakeregfile_128x64] {
         set x [expr {$middle_west - [grid_span $delay_width]}]
         set orient MY
     } else {
-        set x [expr {$middle_east + $delay_pin_shift}]
+        set x $middle_east
         set orient R0
     }
+    set x [clear_of_tracks $x $orient $delay_width]
     place_macro -macro_name [$inst getName] -location [list $x $delay_bottom] -orientation $orient
     incr index
 }
@@ -178,51 +195,6 @@ foreach row [$block getRows] {
     set y [lindex [$row getOrigin] 1]
     odb::dbRow_destroy $row
     odb::dbRow_create $block $name $site $row_left $y $orient HORIZONTAL $row_sites [$site getWidth]
-}
-
-# Rows in front of the SRAMs' pin edges
-# Each SRAM has all its pins on one edge, one every 0.14 to 0.16 um on M4.
-# Within 2 um of that edge, the spine's M5 straps and the via stacks down to
-# every row's rails left the pins too few ways out, and the router stopped
-# with about 300 violations at one delay-line half. Rows, and with them the
-# rails and their via stacks, stop 5 um short of each pin edge.
-set pin_edge_halo 5.0
-set site_dbu [[[lindex [$block getRows] 0] getSite] getWidth]
-foreach master {fakeram7_256x256 fakeregfile_128x64} {
-    foreach inst [instances_of $block $master] {
-        set box [$inst getBBox]
-        set halo [ord::microns_to_dbu $pin_edge_halo]
-        if {[$inst getOrient] eq "MY"} {
-            set clear_left [$box xMax]
-            set clear_right [expr {[$box xMax] + $halo}]
-        } else {
-            set clear_left [expr {[$box xMin] - $halo}]
-            set clear_right [$box xMin]
-        }
-        set bottom [expr {[$box yMin] - [ord::microns_to_dbu 2.0]}]
-        set top [expr {[$box yMax] + [ord::microns_to_dbu 2.0]}]
-        foreach row [$block getRows] {
-            set row_box [$row getBBox]
-            if {[$row_box yMax] <= $bottom || [$row_box yMin] >= $top} continue
-            if {[$row_box xMax] <= $clear_left || [$row_box xMin] >= $clear_right} continue
-            set name [$row getName]
-            set site [$row getSite]
-            set orient [$row getOrient]
-            set row_y [$row_box yMin]
-            set row_x [$row_box xMin]
-            set row_end [$row_box xMax]
-            odb::dbRow_destroy $row
-            set left_sites [expr {($clear_left - $row_x) / $site_dbu}]
-            if {$left_sites > 0} {
-                odb::dbRow_create $block ${name}_a $site $row_x $row_y $orient HORIZONTAL $left_sites $site_dbu
-            }
-            set right_start [expr {$row_x + (($clear_right - $row_x + $site_dbu - 1) / $site_dbu) * $site_dbu}]
-            set right_sites [expr {($row_end - $right_start) / $site_dbu}]
-            if {$right_sites > 0} {
-                odb::dbRow_create $block ${name}_b $site $right_start $row_y $orient HORIZONTAL $right_sites $site_dbu
-            }
-        }
-    }
 }
 
 # Taps, with rows kept 2 um from every macro
