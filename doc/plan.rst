@@ -1028,6 +1028,23 @@ the margins up grow to keep the ratio at 1.5 (slices of 269 um give a die of
 before RTL freeze. Each 1,000 cells at 0.07 um² moves the utilization of a
 slice by about 0.13%.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The first full pass fixes the outline. The routed slice holds 7,552 um² of
+cells, 221 um² of taps and 22,472 um² of macros, 30,245 um² in all, in a core
+of 264.92 x 205.20 um (54,362 um²), which is 55.6%. At exactly 56% the same
+cells need a core of 54,009 um², so with the height held by the macros and
+the band the slice would be 1.7 um narrower (264.3 um). That is within the
+rounding of the 56% target, moves no macro and leaves the channels as they
+are, so the slice keeps its outline of 266.0 x 205.2 um.
+
+The die then follows as before. Across, two slices, the spine of 119.9 um
+and margins of 5.6 and 5.5 um give 663.0 um. Up, two slices and the channel
+of 11.9 um come to 422.3 um, and margins of 9.8 and 9.9 um bring the height
+to 442.0 um, so the ratio is 1.5. The die is 663.0 x 442.0 um, or 293,046 um², and
+from RTL freeze this outline is fixed.
+
 The cells are not spread evenly. By the same estimate at 16% growth the strip
 holds about 5,500 um² of cells in its 10,700 um², the band about 1,700 um² in
 8,100 um², and the eight channels about 1,000 um² in 13,400 um². That is why
