@@ -142,6 +142,90 @@ proc balance_slice_clocks {parasitics} {
     }
 }
 
+# Late clock-gate enables
+# The tree builder clocks a gate well ahead of the registers behind it, by
+# the depth of its own subtree (about 190 ps for the exchange's payload
+# gate), and an enable from a slice port can miss the gate's setup. A
+# buffer at a time goes in ahead of such a gate's clock pin, which moves
+# the gate and its registers later, while the gate misses and the
+# registers' own outputs keep twice the step in hand.
+proc gated_registers {gate} {
+    set registers {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[string match *DF* $master]} {
+                lappend registers $inst
+            }
+        }
+    }
+    return $registers
+}
+
+proc worst_output_slack {registers} {
+    set worst Inf
+    foreach inst $registers {
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+            set worst [expr {min($worst, [get_property $pin slack_max])}]
+        }
+    }
+    return $worst
+}
+
+# On routed wires a buffer cannot be timed before it is routed, so the
+# count comes at once from a step of about step ps a buffer at SS.
+proc delay_late_gates_at_once {step} {
+    global setup_margin
+    set step_buffer BUFx4_ASAP7_75t_L
+    foreach gate [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$gate getMaster] getName]]} continue
+        set name [$gate getName]
+        set slack [get_property [get_pins $name/ENA] slack_max]
+        if {$slack >= $setup_margin} continue
+        set registers [gated_registers $gate]
+        set spare [worst_output_slack $registers]
+        set count [expr {int(ceil(($setup_margin - $slack) / $step))}]
+        while {$count > 0 && $spare - $count * $step < $setup_margin + 2 * $step} {
+            incr count -1
+        }
+        for {set added 0} {$added < $count} {incr added} {
+            insert_buffer -buffer_cell $step_buffer -load_pins [list $name/CLK] \
+                -buffer_name clkbuf_gate_delay -net_name clknet_gate_delay
+        }
+        puts [format "%s: %d buffers ahead of its clock for enable slack %.1f ps, its %d registers' outputs %.1f ps" \
+            $name $count $slack [llength $registers] $spare]
+    }
+}
+
+proc delay_late_gates {parasitics} {
+    global setup_margin
+    set step_buffer BUFx4_ASAP7_75t_L
+    foreach gate [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$gate getMaster] getName]]} continue
+        set name [$gate getName]
+        set enable [get_pins $name/ENA]
+        if {[get_property $enable slack_max] >= $setup_margin} continue
+        set registers [gated_registers $gate]
+        set added 0
+        while {[get_property $enable slack_max] < $setup_margin
+               && [worst_output_slack $registers] > $setup_margin + 50.0 && $added < 4} {
+            insert_buffer -buffer_cell $step_buffer -load_pins [list $name/CLK] \
+                -buffer_name clkbuf_gate_delay -net_name clknet_gate_delay
+            {*}$parasitics
+            incr added
+        }
+        puts [format "%s: %d buffers ahead of its clock, enable slack %.1f ps, its %d registers' outputs %.1f ps" \
+            $name $added [get_property $enable slack_max] [llength $registers] [worst_output_slack $registers]]
+    }
+}
+
 # Repair
 # Hold is aimed past zero at FF, because the extracted wires of sign-off read
 # some hold paths a few ps worse than the estimates do.

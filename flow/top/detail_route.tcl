@@ -9,13 +9,27 @@ read_tree_timing constraints/lrm_top_func.sdc {estimate_parasitics -global_routi
 # Route
 set drc_report $::env(TOP_BUILD)/9_route_drc.rpt
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $drc_report -verbose 1
+set rules $platform_dir/rcx_patterns.rules
+routed_extraction $rules
+puts [format "routed: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Late clock-gate enables
+# On global routes the payload registers behind the exchange's gate read
+# their outputs 69 ps short and so kept the gate's clock, but on routed
+# wires they have about 75 ps in hand while the gate's enable from the
+# slices misses. The gates that still miss are clocked later here, and the
+# new buffers are placed and routed before the repair below.
+global_route -start_incremental
+delay_late_gates_at_once 23.0
+detailed_placement
+global_route -end_incremental -allow_congestion
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $drc_report -verbose 1
+routed_extraction $rules
+puts [format "gates delayed: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # Repair on extracted wires
 # Setup and hold are read again at SS and FF on the router's wires, and each
 # round of repair is routed and extracted anew.
-set rules $platform_dir/rcx_patterns.rules
-routed_extraction $rules
-puts [format "routed: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 routed_timing_closure $setup_margin $hold_margin $rules $drc_report
 
 # Extraction drops the router's metal patches, so the database is routed once
