@@ -180,7 +180,8 @@ proc worst_output_slack {registers} {
 }
 
 # On routed wires a buffer cannot be timed before it is routed, so the
-# count comes at once from a step of about step ps a buffer at SS.
+# count comes at once from a step of about step ps a buffer at SS, and the
+# registers' outputs keep one step in hand.
 proc delay_late_gates_at_once {step} {
     global setup_margin
     set step_buffer BUFx4_ASAP7_75t_L
@@ -192,7 +193,7 @@ proc delay_late_gates_at_once {step} {
         set registers [gated_registers $gate]
         set spare [worst_output_slack $registers]
         set count [expr {int(ceil(($setup_margin - $slack) / $step))}]
-        while {$count > 0 && $spare - $count * $step < $setup_margin + 2 * $step} {
+        while {$count > 0 && $spare - $count * $step < $setup_margin + $step} {
             incr count -1
         }
         for {set added 0} {$added < $count} {incr added} {

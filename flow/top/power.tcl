@@ -59,9 +59,21 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Slices: their M6 supply pins meet the M7 straps
-define_pdn_grid -name slices -macro -cells lrm_slice -voltage_domains CORE -halo 1.0
-add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+# Slices: their M6 supply pins meet M7 straps three times as dense as the
+# spine's, in step with them. At the spine's pitch of 10.8 um the drop to the
+# slices' pins read 3.4% on VDD.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "lrm_slice"} {
+        continue
+    }
+    set name [$inst getName]
+    set left [ord::dbu_to_microns [[$inst getBBox] xMin]]
+    set offset [expr {fmod(2.0 - $left + 36.0, 3.6)}]
+    define_pdn_grid -name slice_$name -macro -instances $name -voltage_domains CORE -halo 1.0
+    add_pdn_stripe -grid slice_$name -layer M7 -width 0.544 -spacing 0.48 -pitch 3.6 -offset $offset
+    add_pdn_connect -grid slice_$name -layers {M6 M7} -cut_pitch 0.078
+    add_pdn_connect -grid slice_$name -layers {M7 M8}
+}
 
 # Verify cache: its M4 supply pins meet the M5 straps
 define_pdn_grid -name srams -macro -cells fakeram7_256x256 -voltage_domains CORE -halo 2.0
