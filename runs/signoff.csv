@@ -18,3 +18,23 @@ lrm_slice,setup_slack_ns,0.004994
 lrm_slice,synth_cells,36670
 lrm_slice,timed_endpoints,35584
 lrm_slice,wire_length_um,687546
+lrm_top,bench_candidate_latency_max,12
+lrm_top,bench_cycles,9033
+lrm_top,bench_lanes,16
+lrm_top,bench_probes_per_cycle,15.9842
+lrm_top,bench_workload_end_ns,3205.7
+lrm_top,bench_workload_start_ns,350.4
+lrm_top,cell_area_um2,6221.91
+lrm_top,core_area_um2,52444.2
+lrm_top,die_area_um2,293046
+lrm_top,excepted_endpoints,678
+lrm_top,exceptions,13
+lrm_top,hold_slack_ns,0.007058
+lrm_top,max_delays_ns,32.142
+lrm_top,period_ns,0.714
+lrm_top,power_mw,637.699
+lrm_top,probe_rate,0.999012
+lrm_top,setup_slack_ns,0.008203
+lrm_top,synth_cells,22369
+lrm_top,timed_endpoints,41844
+lrm_top,wire_length_um,1.22311e+06
