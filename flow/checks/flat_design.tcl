@@ -56,13 +56,47 @@ foreach line [split $annotation \n] {
     }
 }
 
+# Level of an instance: top, or the slice that holds it
+proc level_of {inst} {
+    if {[regexp {^(u_slice_\d+)/} [get_full_name $inst] -> slice]} { return $slice }
+    return top
+}
+
 # Constraints of the top
 # The slices' SRAMs get the derate of the slice's own constraints, twice the
 # cells', because their views are typical only. Levels that are only placed
 # have no clock trees yet, so their clocks stay ideal.
 set propagated [expr {$::env(FLAT_CLOCKS) eq "propagated"}]
 set ::clock_tree_built $propagated
+
+# The port delays count from the register pin nearest the mean clock arrival
+# of the top's registers, as sign-off reads the top with its slices as
+# blocks. In the flat design the slices' 30,608 registers would join that
+# mean and move every port budget by about 10 ps, so each time the SDC
+# sources the sign-off helper, its register list is cut back to the top's.
+proc top_sinks {clock} {
+    set found {}
+    dict for {scene pins} [::clock_arrival::all_sinks $clock] {
+        dict for {pin latency} $pins {
+            if {[level_of [$pin instance]] eq "top"} {
+                dict set found $scene $pin $latency
+            }
+        }
+    }
+    return $found
+}
+proc keep_top_sinks {command code result op} {
+    if {![string match */signoff/sdc.tcl [lindex $command 1]]} return
+    if {[info procs ::clock_arrival::sinks] eq ""} {
+        error "flat: the sign-off helper has no ::clock_arrival::sinks to narrow"
+    }
+    catch {rename ::clock_arrival::all_sinks {}}
+    rename ::clock_arrival::sinks ::clock_arrival::all_sinks
+    proc ::clock_arrival::sinks {clock} { top_sinks $clock }
+}
+trace add execution source leave keep_top_sinks
 read_sdc constraints/lrm_top_$mode.sdc
+trace remove execution source leave keep_top_sinks
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 if {$propagated} { set_propagated_clock [all_clocks] }
@@ -76,10 +110,4 @@ if {$mode eq "func"} {
         set_false_path -through [get_pins $name/scan_in*]
         set_false_path -through [get_pins $name/scan_out*]
     }
-}
-
-# Level of an instance: top, or the slice that holds it
-proc level_of {inst} {
-    if {[regexp {^(u_slice_\d+)/} [get_full_name $inst] -> slice]} { return $slice }
-    return top
 }
