@@ -124,7 +124,32 @@ area is standard cells without taps, in um2; utilization is the flow's.
      - 43,749
      -
 
+   * - `top_second_route`_
+     - slice
+     - 76cb5f8
+     - GDS, SIGNOFF PASS (rebuilt)
+     - +5.0
+     - 0
+     - +15.9
+     - 0
+     - 0
+     - 49,455
+     - 55.64%
+
+   * - `top_second_route`_
+     - top
+     - ef91850
+     - GDS, SIGNOFF PASS
+     - +8.2
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 43,445
+     -
+
 .. _slice_first_synthesis: slice_first_synthesis.rst
+.. _top_second_route: top_second_route.rst
 .. _top_first_route: top_first_route.rst
 .. _bench_second_pass: bench_second_pass.rst
 .. _slice_first_signoff: slice_first_signoff.rst
