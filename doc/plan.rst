@@ -670,7 +670,9 @@ the same netlist missed by 147 ps on global routes, on other paths.
 The rest of the height of the spine, about 100 um, is mostly at the south end.
 The ingress, the delay line and the record output fill the full spine width
 there, next to the stream pins. The delay line's two halves stand under the
-cache columns with their pins facing the middle column too. The register port sits at the
+cache columns with their pins facing the middle column too. Every SRAM is
+moved by under one M5 track (48 nm) so that no M5 track runs through its
+24 nm M4 pins, which the router then reaches on M4 alone. The register port sits at the
 north end. The top routes up to M7, and M8 and M9 carry power.
 
 The streams' 262 pins sit on the south edge of the spine, in the order that
@@ -768,7 +770,11 @@ Power
 The slice has M1 followpins and M5 and M6 straps, and its M6 straps are its
 supply pins. Macro grids join the SRAMs' M4 supply pins to M5. The top repeats
 this grid in the spine, adds M8 and M9 straps over the whole die, and joins
-them to the slices' M6 pins through M7.
+them to the slices' M6 pins through M7. Over the spine the M7 straps stand
+every 10.8 um, because the fingerprint buses cross the cache on M7. Over the
+slices they stand every 3.6 um: at 10.8 um the drop to the slices' pins read
+3.4% on VDD in sign-off, and at 3.6 um it is below 2%. The delay line has
+M5 straps of its own every 1.08 um, kept clear of its pin edge.
 
 The specification's limit on static IR drop is 3% per rail. Because the drops
 of the two levels add, the limit is split as 1% inside a slice and 2% at the
