@@ -203,3 +203,36 @@ script now narrows that mean to the top's registers, as sign-off reads it.
      - 11.95 um on both sides
    * - SLVT share
      - top 23.84%, slice 0%, block 4.29%
+
+Each own check was run once more on a bad input and failed, as it must:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - What it printed
+   * - slice utilization
+     - bar lowered to 50%
+     - ``utilization: FAIL 55.64 % is over 50 %``
+   * - channels
+     - bar lowered to 10 um
+     - ``channel: FAIL the west channel is 11.952 um wide, over 10 um``
+   * - SLVT share
+     - bar lowered to 20%
+     - ``slvt: FAIL lrm_top is 23.84 % SLVT, over 20 %``
+   * - clock arrival
+     - bar lowered to 10 ps
+     - ``clock arrival: FAIL u_slice_0 registers are clocked 14.6 ps after the top's, over 10 ps``
+   * - scan shift
+     - slice netlist said to hold 7,635 flops
+     - ``scan: chains 0 to 7 hold 7636 flops, the netlist has 7635``, then ``scan: FAIL, 1 faults``
+   * - four-state reset
+     - top netlist with ``in_ready`` driven unknown as well
+     - ``xprop: in reset at 714 ps: in_ready x, rec_valid 0, reg_ack 0``, exit 1
+   * - flat timing
+     - the first script, with the slices' registers in the reference mean
+     - ``flat timing: FAIL setup misses by 7.0 ps at SS in func mode``
+   * - route gate
+     - a router report with one short, nothing pending
+     - ``route gate: lrm_top: FAIL 1 router violations, not listed in signoff/pending``
