@@ -7,7 +7,9 @@ read_db $::env(CHECK_DB)
 # The plan of each level
 # A macro rule gives the count, the orientations of the west and the east
 # macro of a pair and the gap between them, so the slice's banks face a
-# channel and the top's SRAMs stand back to back. A pin order runs west to
+# channel and the top's SRAMs face the middle column. Blocks of block_grid
+# stand on that grid, and the SRAMs of pins_off_tracks have no M5 track
+# through the pins on their pin edge. A pin order runs west to
 # east, each bus from bit 0 up, and the ports of a braced group may come in
 # any order among themselves.
 set plans {
@@ -37,9 +39,10 @@ set plans {
         routing_layer M7
         supply_layers {M1 M2 M5 M6 M7 M8 M9}
         slices {lrm_slice 4 12.0 M6}
-        macros {fakeram7_256x256 {8 R0 MY 0.0} fakeregfile_128x64 {2 R0 MY 0.0}}
+        macros {fakeram7_256x256 {8 MY R0 28.2} fakeregfile_128x64 {2 MY R0 28.2}}
         under {fakeregfile_128x64 fakeram7_256x256}
-        block_grid 0.192
+        block_grid {lrm_slice 0.192}
+        pins_off_tracks {fakeram7_256x256 fakeregfile_128x64}
         keep_outs {fakeram7_256x256 2.0 fakeregfile_128x64 2.0 lrm_slice 0.0}
         chains 48
         slice_chains 8
@@ -267,9 +270,12 @@ if {[dict exists $plan under]} {
 }
 
 # Legal macros and slices: fixed, inside the core, on the grid, apart
-set grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
+set manufacturing_grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
+set block_grids {}
 if {[dict exists $plan block_grid]} {
-    set grid [expr {round([dict get $plan block_grid] * $dbu)}]
+    dict for {master_name pitch} [dict get $plan block_grid] {
+        dict set block_grids $master_name [expr {round($pitch * $dbu)}]
+    }
 }
 set blocks [lmap inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -283,8 +289,30 @@ foreach inst $blocks {
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
         fault [format "macro %s at (%.3f %.3f) reaches outside the core" $name [um $x] [um $y]]
     }
+    set master_name [[$inst getMaster] getName]
+    set grid [expr {[dict exists $block_grids $master_name] ? [dict get $block_grids $master_name] : $manufacturing_grid}]
     if {$x % $grid || $y % $grid} {
         fault [format "macro %s at (%.3f %.3f) is off the %.3f um grid" $name [um $x] [um $y] [um $grid]]
+    }
+}
+
+# SRAM pins clear of the M5 tracks
+if {[dict exists $plan pins_off_tracks]} {
+    set track_grid [$block findTrackGrid [$tech findLayer M5]]
+    if {$track_grid eq "NULL"} { error "no M5 track grid" }
+    set track_xs [$track_grid getGridX]
+    foreach master_name [dict get $plan pins_off_tracks] {
+        foreach inst [instances_of $master_name] {
+            set box [$inst getBBox]
+            set low [expr {[$inst getOrient] eq "MY" ? [$box xMax] - round(0.024 * $dbu) : [$box xMin]}]
+            set high [expr {$low + round(0.024 * $dbu)}]
+            foreach track $track_xs {
+                if {$track >= $low && $track <= $high} {
+                    fault [format "macro %s has the M5 track at %.3f um through its pins" [$inst getName] [um $track]]
+                    break
+                }
+            }
+        }
     }
 }
 for {set index 0} {$index < [llength $blocks]} {incr index} {
