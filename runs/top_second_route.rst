@@ -236,3 +236,10 @@ Each own check was run once more on a bad input and failed, as it must:
    * - route gate
      - a router report with one short, nothing pending
      - ``route gate: lrm_top: FAIL 1 router violations, not listed in signoff/pending``
+
+Last, ``make signoff`` ran on a fresh clone of commit 1c4a565 with an empty
+build folder and an empty home: it rebuilt both levels to GDS, gave SIGNOFF
+PASS on ``lrm_slice`` (27 passed) and on ``lrm_top`` (29 passed), and every
+own check passed on the signed-off outputs, in 45 min 38 s. In that clone the
+lock check had nothing to compare against and read not applicable; in the
+project's own checkout it passed in both whole runs above.

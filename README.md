@@ -63,6 +63,9 @@ through all 48 chains, the four-state reset, flat timing across both levels
 at SS and FF in both modes, the clock arrival across both levels, slice
 utilization, channel width and the SLVT share.
 
+`make signoff` on a fresh clone of commit 1c4a565 rebuilt both levels, gave
+SIGNOFF PASS on both and passed every own check, in 46 minutes.
+
 Open: the functional ECO and hand-off.
 
 Known limits of the checks: the verify cache and delay line have typical
