@@ -681,6 +681,69 @@ while the core is in reset or sweeping waits and is performed when the sweep
 ends.
 
 
+ECO revision
+------------
+
+The block is delivered in two revisions that differ only in how a bank
+arbiter orders the pending insert against probes. Ports, the register map,
+the pipeline and every other rule above are the same in both. The base
+revision is the one described above. In the ECO revision a probe wins
+against the pending insert unless the insert has already waited two cycles.
+
+The insert's beat is accepted in cycle 0, its bucket is read in cycle 7 and
+the new bucket is ready to be written in cycle 10, as in the base revision.
+From then on the insert keeps a wait count w, which is 0 in cycle 10. In each
+cycle, the bank of the pending insert does the following.
+
+1. If no probe is granted to that bank in this cycle, the insert is written.
+2. If a probe is granted to that bank and w is 0 or 1, the probe is served
+   and reads the bucket, and the insert waits one more cycle.
+3. If a probe is granted to that bank and w is 2, the insert is written, and
+   the probe is dropped and counted in ``INSERT_DROPS``.
+
+The insert is therefore written in cycle 10, 11 or 12, never later, and
+``INSERTS`` counts every insert once in both revisions. Only the probe in
+cycle 12, of the beat accepted five cycles after the insert's beat, can be
+dropped. The probe in cycle 10 + k belongs to the beat accepted 3 + k cycles
+after the insert's beat. Probes to other banks are never affected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probes to the insert's bank in cycles 10, 11, 12
+     - Insert written in
+     - Probes that see the old bucket
+     - Probe dropped
+   * - none in cycle 10
+     - cycle 10
+     - none of these
+     - none
+   * - cycle 10 only
+     - cycle 11
+     - cycle 10
+     - none
+   * - cycles 10 and 11, none in 12
+     - cycle 12
+     - cycles 10 and 11
+     - none
+   * - cycles 10, 11 and 12
+     - cycle 12
+     - cycles 10 and 11
+     - cycle 12, in ``INSERT_DROPS``
+
+A probe after the write sees the new bucket. In the base revision the same
+cases give a write in cycle 10 and a dropped probe whenever one is granted in
+cycle 10. In the ECO revision a probe sees the old bucket for up to five
+beats after the insert's beat, where the base revision allows two. Inserts of
+one slice come at least 16 beats apart, so one wait count is enough, and the
+sweep after a core reset ends before any insert.
+
+The revision is chosen by the netlist that is built, not by a register, and
+nothing at the ports shows which one is in place. Both revisions give
+identical results on a stream in which no probe reaches the bank of a pending
+insert in cycle 10.
+
+
 Slice ports
 -----------
 
