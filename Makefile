@@ -310,3 +310,20 @@ signoff:
 	$(call signoff_run,signoff/lrm_top.toml,) || status=1; \
 	$(MAKE) own-checks $(SIGNED_OFF) || status=1; \
 	exit $$status
+
+# ECO revision sources
+# The ECO's RTL changes stand as patches in eco/, applied to a copy of rtl/ so
+# that the base revision's sources and database stay as they are.
+ECO := $(BUILD)/eco
+ECO_RTL_STAMP := $(ECO)/src/applied
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+$(ECO_RTL_STAMP): $(ECO_PATCHES) $(shell find rtl -name '*.sv')
+	@rm -rf $(ECO)/src && mkdir -p $(ECO)/src
+	@cp -r rtl $(ECO)/src/
+	@for patch in $(ECO_PATCHES); do patch -s -d $(ECO)/src -p1 < $$patch || exit 1; done
+	@touch $@
+	@echo "eco sources: $(ECO)/src/rtl with $(notdir $(ECO_PATCHES))"
+
+.PHONY: eco-rtl
+eco-rtl: $(ECO_RTL_STAMP)
