@@ -48,10 +48,13 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Design
+# SYNTH_RTL_DIR points at another copy of rtl/, such as the ECO revision's.
+set rtl_dir rtl
+if {[info exists ::env(SYNTH_RTL_DIR)]} { set rtl_dir $::env(SYNTH_RTL_DIR) }
 set sources [concat \
-    rtl/common/lrm_pkg.sv \
-    [lsearch -all -inline -not [lsort [glob rtl/common/*.sv]] */lrm_pkg.sv] \
-    [lsort [glob rtl/slice/*.sv]]]
+    $rtl_dir/common/lrm_pkg.sv \
+    [lsearch -all -inline -not [lsort [glob $rtl_dir/common/*.sv]] */lrm_pkg.sv] \
+    [lsort [glob $rtl_dir/slice/*.sv]]]
 read_rtl -top lrm_slice {*}$sources
 read_sdc -read_dir /opt/signoff constraints/lrm_slice_func.sdc
 
