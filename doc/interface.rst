@@ -794,8 +794,167 @@ from a register, except ``clk``, ``rst_n``, the test inputs and
      - Test.
 
 The top raises ``csr_valid`` with the other request fields and holds them
-until the edge on which it sees ``csr_ready`` high. The slice performs the
-access once, on the first edge on which it sees ``csr_valid`` high, and
-raises ``csr_ready`` for exactly one cycle on the next edge, with
-``csr_rdata`` valid in that cycle. The slice performs no access in the cycle
-in which ``csr_ready`` is high.
+until the edge on which it sees ``csr_ready`` high. The timing of an access
+is given under `Slice registers`_.
+
+
+Slice behaviour
+---------------
+
+Times at the slice are counted in rising edges of ``clk``. An input is taken
+on the edge that samples it, and an output given on edge e changes just after
+e, so that the next edge samples it. In the pipeline of the plan the slice
+takes a beat on edge 1, gives its fingerprints on edge 2, takes all
+fingerprints back on edge 4 and gives a hit on edge 9. The rules below are
+for L = 16. At L = 8 a beat feeds the lanes in two halves, and that timing is
+not given here.
+
+Fingerprints
+~~~~~~~~~~~~
+
+Every edge that takes ``beat_valid`` high advances the slice's four lanes by
+the beat on ``beat_data``. Lane m of slice s is lane j = 4s + m of the block,
+and its window ends at byte j of the beat. On the next edge the slice raises
+``own_valid`` for one cycle and gives bits 41 to 0 of the four fingerprints on
+``own_fp``, which keeps them until the next beat. The lanes take every byte
+before the first beat after a core reset as zero, so the fingerprint of a
+window that is not yet complete is defined too, and ``own_fp`` is 0 after the
+reset. ``beat_data`` is ignored while ``beat_valid`` is low.
+
+Example: after a reset, slice 2 takes a beat whose byte 8 is 8'h01 and whose
+other bytes are zero. Lane 8, in bits 41 to 0 of ``own_fp``, gives 1, and
+lane 9 gives 42'h100, the residue of x\ :sup:`8`.
+
+Requests
+~~~~~~~~
+
+An exchange cycle is an edge that takes ``all_valid`` high. The slice numbers
+them from 0 after each core reset, and in exchange cycle k lane j holds a
+complete window when 16k + j >= 63. So the first three exchange cycles after
+a reset hold none, and the fourth holds lane 15 alone, whose window ends at
+the 64th byte. A lane requests when its window is complete and its slice
+field (``fp[1:0]``) equals ``slice_id``. The request goes to the bank of its
+bank field and is counted in ``PROBES``. Every other lane is ignored, and so
+are ``all_fp``, ``all_insert`` and ``all_location`` while ``all_valid`` is
+low.
+
+``all_insert[j]`` flags lane j for insertion, with ``all_location`` as the
+location of its new entry. Any lane may carry the flag, which takes effect
+only where the lane requests. At most one lane may be flagged in an exchange
+cycle, and two flagged cycles must be at least 16 cycles apart. The top flags
+lane 15 in one beat of 16.
+
+Each bank takes at most one request of an exchange cycle: the flagged lane if
+it requests that bank, and otherwise the lowest lane. The other requests to
+that bank in that cycle are dropped and counted in ``CONFLICT_DROPS``. A
+granted request taken on edge t reads its bucket on edge t+3, and it is a
+probe whether it is flagged or not. A flagged request then becomes the
+slice's pending insert, whose new bucket is built from that read as section
+`Index`_ states.
+
+Pending insert
+~~~~~~~~~~~~~~
+
+The rules of bank arbitration (section `Index`_), `When requests meet`_ and
+`ECO revision`_ hold at the slice with every beat counted by its exchange
+cycle, which the top gives four edges after the beat was accepted. For an
+insert taken on edge t, a request to the insert's bank taken on edge t + d
+meets it as follows in the base revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request to the insert's bank
+     - Outcome
+   * - Taken on t, with the insert
+     - Dropped by the crossbar, counted in ``CONFLICT_DROPS``.
+   * - Taken on t+1 or t+2
+     - Reads the old bucket.
+   * - Taken on t+3
+     - Dropped and counted in ``INSERT_DROPS``. The insert is written on
+       edge t+6.
+   * - Taken on t+4 or later
+     - Reads the new bucket.
+
+In the ECO revision, cycles 10, 11 and 12 of the insert are edges t+6, t+7
+and t+8, and the probes in them are the requests to its bank taken on t+3,
+t+4 and t+5. The table under `ECO revision`_ then gives the write edge, the
+probes that read the old bucket and the probe that is dropped.
+
+Hits
+~~~~
+
+A probe taken on edge t hits when an entry of its bucket has a non-zero age
+and the probe's tag. Every probe of an exchange cycle reports on edge t+5,
+where the slice raises ``hit_valid`` for one cycle and gives on ``hit_lane``
+the lowest lane that hit and on ``hit_location`` that entry's location (the
+newer entry if both hit). Each other hit of the cycle is counted in
+``HIT_DROPS``, and ``HITS`` counts every probe that hit. While ``rst_n`` is
+high, ``hit_lane`` and ``hit_location`` change only on an edge that raises
+``hit_valid``.
+
+Slice registers
+~~~~~~~~~~~~~~~
+
+The slice holds the registers at offsets 8'h00 to 8'h18 of the register map.
+Bits 1 and 0 of ``csr_addr`` are ignored. Any other address reads as 0 and
+ignores a write, and so does ``SLICE_ID``.
+
+An access whose ``csr_valid`` is first taken on edge c is performed on edge
+c+1, which raises ``csr_ready`` for one cycle. A read gives on ``csr_rdata``
+the value that the register held after edge c, before its update on edge c+1.
+A write gives the register its new value on edge c+1, in place of the
+update on that edge. For a write, ``csr_rdata`` gives the value that the
+write replaced. ``csr_rdata`` keeps its value until the next access. The
+slice takes no access on edges c+1 and c+2, and a request taken on edge c+3
+is a new access, so an access can follow every three cycles.
+
+A counter includes an event from the edge in this table, where t is the edge
+that took the request's exchange cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Event
+     - Included from edge
+   * - ``PROBES``
+     - A request
+     - t+4
+   * - ``CONFLICT_DROPS``
+     - A request dropped by the crossbar
+     - t+4
+   * - ``INSERTS``
+     - The write of an insert
+     - The write edge: t+6, or t+6 to t+8 in the ECO revision
+   * - ``INSERT_DROPS``
+     - A probe dropped for the pending insert
+     - t+3, the write edge
+   * - ``HITS``
+     - A probe that hit
+     - t+7
+   * - ``HIT_DROPS``
+     - A hit that is not given at the hit port
+     - t+7
+
+Core reset and index sweep
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` is taken like the other inputs, and one edge with it low is
+enough. That edge clears the counters, the lanes, the exchange count, every
+request and hit in flight, the pending insert and the register request. From
+that edge ``own_valid``, ``hit_valid`` and ``csr_ready`` are low and
+``own_fp`` is 0. A pending insert is not written, and no request taken
+before the reset gives a hit or a counter event after it. ``slice_id`` may
+change only while ``rst_n`` is low.
+
+Let r be the first edge that takes ``rst_n`` high. The index sweep writes
+empty buckets to one address of all 16 banks an edge, address a on edge
+r+1+a, and ends with address 255 on edge r+256. Nothing that the index held
+before the reset survives it. The sweep gives no hit and no counter event.
+The lanes and the register bus work from edge r. A beat taken on r gives
+``own_valid`` on r+1, and an access taken on r is performed on r+1, as a new
+access even if the top held it through the reset. The first three exchange
+cycles after the reset request nothing and may come at any time, but the
+fourth, the first with a complete window, must be taken on edge r+254 or
+later, so that its reads on r+257 follow the sweep.
