@@ -14,9 +14,9 @@ probe loses a bank conflict.
 
 The block is built in ASAP7 as a hierarchy of two levels. ``lrm_slice`` is
 hardened once and placed four times. ``lrm_top`` holds the four slices, ten
-SRAM macros and about 30,000 cells of logic. The RTL is SystemVerilog, one
-module per file, with SRAMs, clock gates and synchronizers behind wrappers
-(``lrm_sram_index``, ``lrm_sram_cache``, ``lrm_sram_delay``,
+SRAM macros and about 22,000 cells of logic (43,000 once routed). The RTL is
+SystemVerilog, one module per file, with SRAMs, clock gates and synchronizers
+behind wrappers (``lrm_sram_index``, ``lrm_sram_cache``, ``lrm_sram_delay``,
 ``lrm_clock_gate``, ``lrm_sync`` and ``lrm_reset_sync``).
 
 What is seen at the ports, the register map, the record formats and the index
@@ -37,8 +37,10 @@ Parameters
    * - ``LANES`` (L)
      - 16
      - Fingerprints per cycle over the whole block, L/4 in each slice. The
-       specification accepts 8 to 16. The RTL keeps L as a parameter, and the
-       design is built and tested at 16.
+       specification accepts 8 to 16. The block is delivered at 16 only. The
+       slice RTL is written in terms of L, but the top's insert and position
+       logic assume 16 lanes, and nothing at L = 8 is built or tested (see
+       `Planned size`_).
    * - ``SLICES``
      - 4
      - Slice s computes lanes 4s to 4s+3 and holds a quarter of the index.
@@ -74,10 +76,10 @@ The slice, hardest unit first:
    * - ``lrm_slice_master``
      - One arbiter per bank. In each cycle it gives each SRAM either the
        waiting request of its bank or the pending insert, and counts the probe
-       that an insert displaces. It registers the raw bucket of an insert,
-       builds the new bucket and holds it as the one pending insert of the
-       slice. After a core reset it clears the 16 banks. The ECO changes this
-       unit alone.
+       that an insert displaces. It selects the raw bucket of an insert from
+       the bank that read it, builds the new bucket and holds it as the one
+       pending insert of the slice. After a core reset it clears the 16
+       banks. The ECO changes this unit alone.
    * - ``lrm_crossbar``
      - Takes the L exchanged fingerprints, keeps those that select this slice,
        and grants each bank one of them (the insert-flagged request first,
@@ -91,8 +93,9 @@ The slice, hardest unit first:
      - The beat register at the pin edge and the earlier beats that the lanes
        need for their leaving bytes.
    * - ``lrm_bank``
-     - The SRAM wrapper of one bank, the request register, the tag compare of
-       both entries and the hit register. Sixteen in each slice.
+     - The SRAM wrapper of one bank, the request register, the lookup
+       register, the tag compare of both entries, the hit register and the
+       raw bucket of an insert. Sixteen in each slice.
    * - ``lrm_hit_select``
      - Picks one hit a cycle from the 16 banks for the hit port, the lowest
        lane first, and counts the rest.
@@ -183,7 +186,7 @@ the edge on which a beat is accepted.
    * - 8
      - slice
      - Hit register in the channel, and the raw bucket of an insert
-     - ``lrm_bank``, ``lrm_slice_master``
+     - ``lrm_bank``
    * - 9
      - slice
      - Slice hit port register, and the built bucket as the pending insert
@@ -858,124 +861,285 @@ the old bucket and the probe that is dropped move by as much.
 Sizes and margins
 -----------------
 
-No part of the design has been synthesized yet. All counts and areas in this
-section are estimates, and the outline is recomputed from the first full pass
-and fixed at RTL freeze.
+The counts and areas in this section were first estimated before any part of
+the design was synthesized. The tables below set the measured counts beside
+those estimates. The slice's figures come from the synthesized and the routed
+netlist of the slice build that was signed off on commit 76cb5f8, and the
+top's from the synthesized and the routed netlist of the top layout that was
+signed off on commit ef91850. The outline was then fixed from the routed
+slice (see `Outline at RTL freeze`_).
 
 Cells per unit
 ~~~~~~~~~~~~~~
 
+Flops and clock gates keep their RTL path in both netlists, so they are
+counted exactly. The logic cells lose their names in synthesis. Each one is
+counted with the unit whose registers it feeds, the nearest first, and logic
+that feeds no register goes with the unit that feeds it. A bank registers its
+request inputs as they arrive, so the logic in front of them (the second
+stage of the crossbar) is counted with the crossbar, where the RTL has it.
+Repair rebuilds some logic cells during layout (905 in the slice and 753 at
+the top), and these stay with their unit. Cells that the layout adds have
+rows of their own. Taps, fill and macros are left out.
+
 .. list-table::
    :header-rows: 1
-   :widths: 24 12 10 54
+   :widths: 30 14 14 14 14 14
 
    * - Slice unit
-     - Cells
+     - Estimated cells
+     - Synthesized cells
+     - Routed cells
+     - Estimated flops
      - Flops
-     - Basis of the estimate
    * - ``lrm_fp_lane`` (4)
      - 33,000
+     - 14,209
+     - 13,853
      - 260
-     - About 8,200 XOR2 a lane for M, A and B, counted from the polynomial.
+     - 1,280
    * - ``lrm_crossbar``
      - 12,500
+     - 10,080
+     - 10,058
      - 1,430
-     - Exchange register (721), a copy of the request fields, 16 grants of 16
-       requests, 16 muxes of 16:1 at 41 bits.
+     - 1,654
    * - ``lrm_bank`` (16)
      - 5,600
+     - 7,293
+     - 7,282
      - 1,260
-     - Request and hit registers, two 28-bit compares, the age choice.
+     - 3,888
    * - ``lrm_slice_master``
      - 3,100
+     - 2,054
+     - 2,079
      - 300
-     - 16 arbiters, the 16:1 select of the raw bucket, the built bucket, the
-       sweep.
+     - 226
    * - ``lrm_slice_csr``
      - 1,800
+     - 1,152
+     - 1,157
      - 270
-     - Six 32-bit counters, some adding up to 16 a cycle, and the read mux.
+     - 266
    * - ``lrm_beat_history``
      - 900
+     - 673
+     - 670
      - 770
-     - Six beats of 128 bits.
+     - 249
    * - ``lrm_hit_select``
      - 800
+     - 1,197
+     - 1,160
      - 40
-     - A 16-way priority and a 36-bit mux.
-   * - Clock gates, ties
+     - 72
+   * - Clock gates, ties and the slice's own cells
      - 500
+     - 12
+     - 3
+     -
+     - 1
+   * - Hold buffers
+     - 2,200
+     -
+     - 7,170
+     -
+     -
+   * - Repair buffers
+     -
+     -
+     - 4,366
+     -
+     -
+   * - Port buffers
+     -
+     -
+     - 1,119
+     -
+     -
+   * - Clock tree
+     -
+     -
+     - 538
      -
      -
    * - Total
      - about 58,000
+     - 36,670
+     - 49,455
      - about 4,300
-     - Against the planned 65,000 at first synthesis.
+     - 7,636
+
+The 73 clock gates of the slice are counted in their units. The routed slice
+also holds 7,564 taps, 100,747 fill and decap cells and the 16 index macros.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 12 10 54
+   :widths: 30 14 14 14 14 14
 
    * - Top unit
-     - Cells
+     - Estimated cells
+     - Synthesized cells
+     - Routed cells
+     - Estimated flops
      - Flops
-     - Basis of the estimate
    * - ``lrm_verify``
      - 10,000
+     - 10,271
+     - 10,516
      - 1,600
-     - Row and beat registers, the byte shift and 32-byte compare, the 8:1 row
-       select, eight kept hits, position arithmetic.
+     - 2,059
    * - ``lrm_record``
      - 6,500
+     - 6,177
+     - 5,865
      - 3,100
-     - Candidate FIFO of 24 and match FIFO of 8, the output register.
+     - 3,327
    * - ``lrm_regs``
      - 3,000
+     - 1,996
+     - 2,064
      - 500
-     - Seven 32-bit counters, configuration, the crossing, the register bus.
+     - 459
    * - ``lrm_candidate``
      - 2,000
+     - 534
+     - 802
      - 260
-     - Hit capture from four slices, distance, state and fold checks.
+     - 133
    * - ``lrm_ingress``
      - 1,500
+     - 1,677
+     - 1,687
      - 550
-     - Input register, beat number, row packing.
+     - 660
    * - ``lrm_exchange``, ``lrm_insert_gen``
      - 1,300
+     - 1,679
+     - 1,668
      - 780
-     - Exchange register and insert flag.
+     - 760
+   * - Core reset synchronizer and the top's own cells
+     -
+     - 35
+     - 39
+     -
+     - 16
    * - Buffers and clock gates
      - 3,000
      -
-     - Fan-out of the beat and the exchange to four slices.
+     -
+     -
+     -
+   * - Hold buffers
+     - 2,400
+     -
+     - 9,865
+     -
+     -
+   * - Repair buffers
+     -
+     -
+     - 9,691
+     -
+     -
+   * - Port buffers
+     -
+     -
+     - 421
+     -
+     -
+   * - Clock tree
+     -
+     -
+     - 674
+     -
+     -
+   * - Tie cells
+     -
+     -
+     - 153
+     -
+     -
    * - Total
      - about 27,000
+     - 22,369
+     - 43,445
      - about 6,800
-     - Against the planned 30,000.
+     - 7,414
 
-At L = 16 the slice comes near the planned 65,000, and L stays at 16. The
-lanes are more than half of a slice, and at L = 8, the lower end of the
-specification's range, the slice would be about a third smaller.
+Synthesis leaves the fan-out buffers to the layout, and the top's 39 clock
+gates are counted in their units. The tie cells are the layout's own, one for
+each tied pin of the slices, the delay line and a few flops. The routed top
+also holds 9,442 taps, 99,449 fill and decap cells, the ten SRAMs and the
+four slices.
+
+The slice came out more than a third below its estimate, and nearly all of the
+gap is in the lanes. We had counted each one in M, A and B as an XOR2 and
+assumed no sharing, 8,200 XOR2 a lane. The lane that was built keeps its
+entering term in registers for four beats and uses it again as the leaving
+term, so the product with B is never built, and synthesis shares terms within
+the rest. The whole slice has 6,253 XOR and XNOR cells, and the four lanes
+take 14,209 cells. The same registers explain the flops: a lane holds 192
+flops of entering terms and 64 of the leaving term besides its 64 of state,
+while the beat history, which no longer needs six beats, holds 249 flops
+against 770. The banks went the other way. Each bank registers the whole
+128-bit word of an insert's read and keeps a lookup register beside the SRAM
+read, 243 flops a bank against the 79 we had counted. The slice master then
+only selects among the 16 raw words and holds the built bucket.
+
+At the top the verify engine, the record FIFOs and the ingress came close to
+their estimates. The candidate stage and the register unit came out smaller,
+the exchange somewhat larger. The estimate of the top's logic (27,000) was
+about 20% high.
 
 Hold buffers and growth
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A slice has 2,208 SRAM data and control inputs (16 banks with 138 each), and
-the top has 2,416. Each needs 50 ps of hold. Without help that is about five
-hold buffers a pin, 11,000 a slice and 12,000 at the top. With the SRAM clocks
-taken early we expect about one a pin, or about 2,200 a slice and 2,400 at the
-top. Hold at FF after the clock tree decides the real count.
+the top has 2,416. Each needs 50 ps of hold. Without help that would be about
+five hold buffers a pin. We expected the SRAM clocks, taken early from the
+tree, to cut that to about one a pin, or about 2,200 a slice and 2,400 at the
+top, and we allowed 8 to 24% of growth in buffers and the clock tree from the
+scan netlist to routing. That gave a routed slice of 64,800 to 74,100 cells
+and a routed top of 31,600 to 35,900.
 
-From the scan netlist to routing, ASAP7 blocks have grown by 8 to 24% in
-buffers and the clock tree. For a slice of 58,000 cells at first
-synthesis that gives 62,600 to 71,900 cells at routing before hold buffers,
-and 64,800 to 74,100 with them. The top, at 27,000 cells and 2,400 hold
-buffers, comes to about 31,600 to 35,900. The
-whole block then has about 291,000 to 332,000 placed cells. The
-specification's figure of about 290,000 placed cells is the sum of the planned
-4 x 65,000 and 30,000. We expect the block at or above it, depending on the
-growth.
+The early SRAM clocks did their part. Only 20 hold buffers in the slice and
+152 at the top sit on SRAM inputs. The estimate missed two larger groups. The
+scan chains are stitched by location, so a flop often feeds the scan input of
+a neighbour over a few microns of wire, and 3,622 hold buffers in the slice
+and 8,473 at the top sit on scan paths alone. The slice also registers every
+input at its pin edge, and 2,900 hold buffers sit between an input pin's
+buffer and its register (822 at the top). In all the slice has 7,170 hold
+buffers and the top 9,865.
+
+The rest of the slice's growth is 4,366 repair buffers, 1,119 port buffers
+and 538 clock buffers, less 408 logic cells that repair took out. That is
+15.3% of the synthesized count, inside the range we had allowed. The top grew
+by much more, mostly in repair. Its placement already held 32,512 cells, and
+of the 9,691 repair buffers of the routed top, 4,776 lie on nets that end at
+the slices' pins and 1,418 on nets that end at the SRAMs. Routed, the top
+holds 43,445 cells, nearly twice its synthesized count.
+
+Planned size
+~~~~~~~~~~~~
+
+``LANES`` is 16, the top of the specification's range of 8 to 16. At that
+value a routed slice holds 49,455 cells and the routed top 43,445, without
+taps and fill. The block therefore holds 4 x 49,455 + 43,445 = 241,265 cells
+and 74 SRAM macros, and this is its planned size from RTL freeze on. The
+specification's figure of about 290,000 placed cells was the sum of the
+planned 4 x 65,000 and 30,000. The block is 83% of it, and since L is already
+at the top of its range, no choice of L brings it closer. Nothing was added
+to the design to reach that figure and nothing was taken out.
+
+The lanes are 39% of the synthesized slice. The delivered block is built for
+L = 16 only. The slice RTL is written in terms of L (``LANES`` in
+``lrm_pkg``), but the top's insert and position logic assume 16 lanes. The
+insert lane is lane 15, and the position of a hit is its beat number with the
+lane as the low four bits. No part of the design has been synthesized,
+placed or simulated at L = 8.
 
 Area and utilization
 ~~~~~~~~~~~~~~~~~~~~
@@ -1000,10 +1164,10 @@ and sign-off count it. The target is 56% in each routed slice.
      - 8,214
      - 15.0%
 
-The cell area is estimated from the cell sizes of the kit: 33,000 XOR2 at
-0.131 um², 4,300 scan flops at 0.365 um², 20,700 other cells at an assumed
-0.07 um², the growth cells at 0.07 um², 2,200 hold buffers at 0.058 um² and
-about 4,800 taps at 0.029 um².
+Before synthesis the cell area was estimated from the cell sizes of the kit:
+33,000 XOR2 at 0.131 um², 4,300 scan flops at 0.365 um², 20,700 other cells at
+an assumed 0.07 um², the growth cells at 0.07 um², 2,200 hold buffers at 0.058
+um² and about 4,800 taps at 0.029 um².
 
 .. list-table::
    :header-rows: 1
