@@ -905,8 +905,8 @@ c+1, which raises ``csr_ready`` for one cycle. A read gives on ``csr_rdata``
 the value that the register held after edge c, before its update on edge c+1.
 A write gives the register its new value on edge c+1, in place of the
 update on that edge. For a write, ``csr_rdata`` gives the value that the
-write replaced. ``csr_rdata`` keeps its value until the next access. The
-slice takes no access on edges c+1 and c+2, and a request taken on edge c+3
+write replaced. While ``rst_n`` is high, ``csr_rdata`` keeps its value until
+the next access. The slice takes no access on edges c+1 and c+2, and a request taken on edge c+3
 is a new access, so an access can follow every three cycles.
 
 A counter includes an event from the edge in this table, where t is the edge
