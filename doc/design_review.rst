@@ -4,9 +4,11 @@ Neligh-LRM design review
 The plan of Neligh-LRM was reviewed against the specification before design
 work began. Each fault below was shown with a concrete case worked through the
 plan, and the plan or the Neligh-LRM interface was then fixed. The table gives
-the failing case, its severity, the fix and the test or run that covers it. A
-test is named by its run (``+test=NAME``), and the table records coverage, not
-results.
+the failing case, its severity, the fix and the test or run that covers it
+now. A bench run is named as ``+test=NAME`` (see the Runs section of the
+testbench's notes), and every bench run is part of CI and of the bench and
+gate simulation checks of sign-off. Layout runs are named by the title of
+their run record. The table records coverage, not results.
 
 
 Findings
@@ -31,7 +33,7 @@ Findings
      - serious
      - The crossbar grants the insert-flagged request first in its bank and
        counts the probe that it displaces.
-     - test: conflicts
+     - ``+test=conflicts``
    * - 2
      - A hit on the distance of the running match was dropped. A 4 KB block
        repeated 8 KB later, with bytes 1100 to 1107 changed and new data from
@@ -41,7 +43,7 @@ Findings
      - Hits on the running distance are folded into the match. The engine
        keeps the last folded hit and restarts from it if the match ends before
        that window. Case 14 replaced this rule.
-     - test: repeats
+     - ``+test=repeats``, ``+test=restart``
    * - 3
      - A hit in the verify cache produced no record until its extension ended,
        about 270 cycles for a 4 KB repeat. The latency limit of 12 cycles held
@@ -49,7 +51,8 @@ Findings
      - serious
      - Each accepted hit leaves as a candidate record within 12 cycles, marked
        as verifying when the engine takes it. The match record follows.
-     - test: workload, test: repeats
+     - ``+test=workload``, ``+test=repeats``, and the latency goal of
+       sign-off over the worst ``candidate_latency_max`` of all bench runs
    * - 4
      - A bank request register that was clock-gated on a new request kept its
        last request, valid bit included, for 3.5 cycles on average. Hits were
@@ -58,7 +61,7 @@ Findings
      - serious
      - Valid bits are not gated. Only the payload flops are gated on a new
        request.
-     - test: gaps
+     - ``+test=gaps``
    * - 5
      - A match ended only at a mismatch. A host that sends a repeated chunk
        and then stops waits indefinitely for the record. Ending at the newest
@@ -68,7 +71,7 @@ Findings
      - A match also ends at a maximum length, where the next record continues
        it, and after a set number of cycles without a beat (``IDLE_LIMIT``). A
        long repeat can leave as consecutive matches.
-     - test: idle
+     - ``+test=idle``
    * - 6
      - The wait count of the ECO could land on a clock leaf that is enabled
        only when an insert loads. In the ECO revision a run of one byte value
@@ -77,8 +80,10 @@ Findings
      - serious
      - The base revision keeps an ungated clock leaf among the arbiters, which
        clocks the pending-insert valid bit, and the flops of the ECO join it.
-     - test: conflicts on the ECO revision, and the ECO report, which names
-       the leaf
+     - Base revision: the ungated leaf ``clkbuf_leaf_112_clk`` in Slice first
+       pass to GDS and whole sign-off, the same leaf in the slice signed off
+       on commit 76cb5f8. ECO revision: not covered yet, since neither
+       ``+test=conflicts`` on its RTL nor the ECO report has been run.
    * - 7
      - The register handshake raced each reset. A write raised just before
        ``reg_rst_n`` could still land in the core, and a core reset 2 ns after
@@ -89,7 +94,7 @@ Findings
        into ``clk``. A core reset holds a pending access until the index sweep
        ends and then performs it. An access that the core has seen is
        performed once.
-     - test: core_reset, test: reg_reset
+     - ``+test=core_reset``, ``+test=reg_reset``
    * - 8
      - A beat was accepted on the edge that starts a core reset, because the
        synchronized reset acts one edge late. A match after the reset could
@@ -100,7 +105,8 @@ Findings
        asynchronously asserted reset. Backward extension stops at position 0,
        which case 16 changed to the start of the data after the last core
        reset.
-     - test: core_reset
+     - ``+test=core_reset``, and the four-state reset check in Top second
+       pass to routing and sign-off
    * - 9
      - The insert was to be written at cycle 8. Selecting the word of the
        bank, choosing the victim and merging the entry after a 240 ps SRAM
@@ -110,7 +116,9 @@ Findings
      - The raw bucket is registered at cycle 8, the built bucket at cycle 9,
        and the write follows at cycle 10. The wait of the ECO counts from
        there.
-     - placed timing at SS
+     - Setup at SS in the slice's sign-off runs (Slice first pass to GDS and
+       whole sign-off, Top second pass to routing and sign-off), and
+       ``+test=conflicts`` for the cycle of the write
    * - 10
      - The crossbar in one stage (lane decode, a 16-way priority, a 16:1 mux
        of 42 bits and 240 um of wire) closed only in SLVT, about 11,000 cells
@@ -118,7 +126,9 @@ Findings
      - serious
      - The grant is registered in the band at cycle 5 and the request in the
        channel at cycle 6. The candidate now leaves at cycle 11.
-     - placed timing at SS, SLVT share
+     - Setup at SS in the slice's sign-off runs, and the SLVT share check
+       (no SLVT cell in the slice), both in Top second pass to routing and
+       sign-off
    * - 11
      - The band of 38 um held the lanes (about 32,000 XOR2), the crossbar, the
        slice master and all 1,150 pins. It was 72% full before taps and the
@@ -126,7 +136,9 @@ Findings
      - serious
      - A strip about 52 um wide along the pin edge holds the pins, the lanes
        and the front of the crossbar. The channels narrow to about 20 um.
-     - placement density and congestion
+     - Global and detailed routing of the slice in Slice first pass to GDS
+       and whole sign-off (no edge over capacity, no router violation), and
+       the slice utilization check
    * - 12
      - Each fakeram input needs 50 ps of hold, about 11,000 buffers a slice
        and 12,000 at the top. That alone took a slice from 56% to 57% and the
@@ -135,7 +147,10 @@ Findings
      - The SRAM clock pins are taken early from the tree to cut the hold
        buffers. The outline is sized for 56% at routing, with hold buffers and
        growth counted, and L is chosen against the estimated placed count.
-     - cell count at first synthesis, hold at FF after the tree
+     - Slice first synthesis and the choice of LANES for the count and L,
+       hold at FF in both levels' sign-off runs (Top second pass to routing
+       and sign-off), and the hold buffers counted in the plan's Sizes and
+       margins
    * - 13
      - The die estimate of 660 x 434 um was 1.521:1, and the widths already
        came to 652 um before any margin.
@@ -143,7 +158,8 @@ Findings
      - The die is 663 x 442 um, 1.5:1, with its margins stated. The spine is
        the placement region of the top and not a channel between slices, so
        the limit of 12 um does not apply to it.
-     - floorplan check in CI
+     - The floorplan check of the placed top (``make top-check`` in CI), and
+       the channel check in Top second pass to routing and sign-off
 
 
 Later cases
@@ -169,7 +185,7 @@ The interface or the plan now settles each of them.
      - A hit is folded only when the engine has already compared its window.
        Other hits on the running distance leave at once as *ahead* candidates,
        and the engine keeps up to eight of them for a restart.
-     - test: restart
+     - ``+test=restart``
    * - 15
      - The IR-drop analysis of the top put no load on the four slices, whose
        SRAMs alone draw 192 mW.
@@ -177,7 +193,10 @@ The interface or the plan now settles each of them.
      - The IR analysis of the top loads the supply pins of each slice with the
        signed-off power of that slice, SRAMs included. A run without a slice
        load fails.
-     - the static IR run of the top (not built yet)
+     - The static IR check of the top's sign-off run in Top second pass to
+       routing and sign-off, which loads each slice's supply pins with the
+       slice's signed-off 130.7 mW. No run without the slice load has been
+       made to show that it fails.
    * - 16
      - Stream positions wrap after 2\ :sup:`40` bytes, which is 49 s at 22.4
        GB/s, and the plan did not say what positions, distances and the stop
@@ -186,7 +205,7 @@ The interface or the plan now settles each of them.
      - Positions, locations and distances are taken modulo 2\ :sup:`40`.
        Backward extension stops at data from before the last core reset rather
        than at position 0.
-     - test: wrap
+     - ``+test=wrap``
    * - 17
      - A verifying candidate whose window comparison failed (a fingerprint
        collision) got no match record, and a consumer waiting for the match of
@@ -194,7 +213,7 @@ The interface or the plan now settles each of them.
      - serious
      - The engine issues a match record of length 0 with end reason *window*
        and the id of the candidate.
-     - test: collision
+     - ``+test=collision``
    * - 18
      - A register-port reset could cancel an access that the core had already
        seen, so whether a write took effect depended on the timing of the
@@ -203,11 +222,11 @@ The interface or the plan now settles each of them.
      - The access is copied into core registers when the core sees it and
        completes without an acknowledge. The port takes no new request until
        it has.
-     - test: reg_reset
+     - ``+test=reg_reset``
    * - 19
      - When both entries of a bucket matched, the plan did not say which
        location is reported. The older one can lie outside the verify cache
        and leave a repeat unverified.
      - minor
      - The newer entry, by age, is reported.
-     - test: aligned
+     - ``+test=aligned``
