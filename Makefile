@@ -327,3 +327,6 @@ $(ECO_RTL_STAMP): $(ECO_PATCHES) $(shell find rtl -name '*.sv')
 
 .PHONY: eco-rtl
 eco-rtl: $(ECO_RTL_STAMP)
+
+# Hand-off views
+-include flow/handoff/handoff.mk
