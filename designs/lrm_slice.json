@@ -28,45 +28,29 @@
     "sync": true
   },
   "bench": {
-    "top": "lrm_tb",
+    "top": "lrm_slice_tb",
     "files": [
-      "rtl/common/lrm_reset_sync.sv",
-      "rtl/common/lrm_sram_cache.sv",
-      "rtl/common/lrm_sram_delay.sv",
-      "rtl/common/lrm_sync.sv",
-      "rtl/top/lrm_candidate.sv",
-      "rtl/top/lrm_exchange.sv",
-      "rtl/top/lrm_ingress.sv",
-      "rtl/top/lrm_insert_gen.sv",
-      "rtl/top/lrm_record.sv",
-      "rtl/top/lrm_record_fifo.sv",
-      "rtl/top/lrm_regs.sv",
-      "rtl/top/lrm_top.sv",
-      "rtl/top/lrm_verify.sv",
-      "tb/lrm_model.sv",
-      "tb/lrm_tb.sv"
+      "tb/slice/lrm_slice_model.sv",
+      "tb/slice/lrm_slice_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "instance": "dut.u_slice_0",
+    "seconds": 20,
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=repeats +seed=2",
-      "+test=conflicts +seed=3",
-      "+test=gaps +seed=4",
-      "+test=idle +seed=5",
-      "+test=regs +seed=6",
-      "+test=core_reset +seed=7",
-      "+test=reg_reset +seed=8",
-      "+test=wrap +seed=9",
-      "+test=collision +seed=10",
-      "+test=aligned +seed=11",
-      "+test=restart +seed=12"
+      "+test=lanes +seed=1",
+      "+test=inserts +seed=2",
+      "+test=pending +seed=3",
+      "+test=conflicts +seed=4",
+      "+test=registers +seed=5",
+      "+test=reset +seed=6",
+      "+test=random +seed=7",
+      "+test=random +seed=8",
+      "+test=random +seed=9",
+      "+test=random +seed=10"
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "tb/lrm_model.sv",
+  "model": "tb/slice/lrm_slice_model.sv",
   "macros": [
     "fakeram_256x128"
   ],

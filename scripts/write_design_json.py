@@ -17,6 +17,9 @@ runs = [f"+test={name} +seed={index + 1}" for index, name in enumerate([
         "workload", "repeats", "conflicts", "gaps", "idle", "regs", "core_reset", "reg_reset",
         "wrap", "collision", "aligned", "restart"])]
 macros = ["lrm_slice", "fakeram_256x128", "fakeram7_256x256", "fakeregfile_128x64"]
+slice_bench_files = ["tb/slice/lrm_slice_model.sv", "tb/slice/lrm_slice_tb.sv"]
+slice_runs = [f"+test={name} +seed={index + 1}" for index, name in enumerate([
+        "lanes", "inserts", "pending", "conflicts", "registers", "reset", "random", "random", "random", "random"])]
 
 slice_common = [f for f in common if "lrm_sram_cache" not in f and "lrm_sram_delay" not in f
                 and "lrm_sync" not in f and "lrm_reset_sync" not in f]
@@ -40,17 +43,16 @@ top = {
     "lineage": {"kind": "own", "documents": []},
 }
 
-rest = [f for f in common + top_files if f not in slice_common]
 slice_design = {
     "top": "lrm_slice",
     "files": slice_common + slice_files,
     "inc": [],
     "clocks": [{"port": "clk", "period_ns": 0.714, "target_ns": 0.714}],
     "reset": {"port": "rst_n", "active": "low", "sync": True},
-    "bench": {"top": "lrm_tb", "files": rest + bench_files, "inc": [], "data": [],
-              "seconds": 40, "instance": "dut.u_slice_0", "plusargs": runs},
+    "bench": {"top": "lrm_slice_tb", "files": slice_bench_files, "inc": [], "data": [],
+              "seconds": 20, "plusargs": slice_runs},
     "spec": "doc/interface.rst",
-    "model": "tb/lrm_model.sv",
+    "model": "tb/slice/lrm_slice_model.sv",
     "macros": ["fakeram_256x128"],
     "platform": "asap7",
     "flow": {"config": "Makefile", "sdc": ["constraints/lrm_slice_func.sdc"]},

@@ -25,19 +25,10 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the slice has no reset synchronizer for test_mode to bypass, and the port stays so that both levels share one test interface"
 
+# The slice has a bench of its own, so its index SRAM is its only macro
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]
-
-# The slice is tested where it stands, in the top's bench, so the top's
-# macros need their models here too.
-[[macro]]
-name = "fakeram7_256x256"
-model = ["models/fakeram7_256x256.sv"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["models/fakeregfile_128x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }
