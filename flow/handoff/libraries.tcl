@@ -1,4 +1,4 @@
-# Views of the kit and of the hand-off folder, shared by the hand-off sessions
+# Views of the kit and of the hand-off folder, read by every hand-off session
 # HANDOFF_LEVEL is slice or top, HANDOFF_OUT the revision's hand-off folder.
 
 set platform $::env(FLOW_HOME)/platforms/asap7

@@ -10,7 +10,7 @@ set project_sdc constraints/${design}_$mode.sdc
 file mkdir $handoff/sdc $handoff/work
 
 # The port delays count from the register nearest the mean clock arrival, which
-# the sign-off helper finds here once the tree is propagated. write_sdc then
+# the sign-off command's SDC procedures find here once the tree is propagated. write_sdc then
 # names that register's clock pin.
 read_sdc $project_sdc
 set_propagated_clock [all_clocks]
