@@ -369,6 +369,13 @@ the records of the restart carry that hit's id. The later kept hits stay
 kept for the restarted match. At any other end the kept hits are dropped.
 Every kept hit has its candidate record already, so no hit goes unreported.
 
+The engine is always in one of seven states: free, three steps that set up
+a match, comparing, ending a match (where it waits for room for its record)
+and choosing a kept hit to restart from. In functional operation its 3-bit
+state register never holds the eighth code, because a core reset sets it to
+free and every transition names one of the seven states. The RTL's branch
+for that code is therefore never reached by any input.
+
 A hit of the running match's distance whose window ends at or before the
 furthest byte that the engine has compared, but does not lie wholly in the
 matched range, is issued as *unverified*.
