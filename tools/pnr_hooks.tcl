@@ -55,3 +55,12 @@ proc routed_timing_closure {setup_margin hold_margin rules drc_report} {
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -more_rounds -all_gains \
         -extract_args [list -ext_model_file $rules] -route_args [list -output_drc $drc_report]
 }
+
+# Setup repair of an ECO on extracted wires, without the hold padding
+# The base's hold is signed off, and the padding of narrow hold endpoints
+# would add buffers all over the block, which an ECO's cell bound can't take.
+proc eco_setup_repair {setup_margin rules drc_report} {
+    set_opt_config -area_per_period 10
+    repair_routed_timing -setup_margin $setup_margin -skip_hold -more_rounds -all_gains \
+        -extract_args [list -ext_model_file $rules] -route_args [list -output_drc $drc_report]
+}
