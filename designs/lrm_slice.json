@@ -46,7 +46,8 @@
       "+test=random +seed=7",
       "+test=random +seed=8",
       "+test=random +seed=9",
-      "+test=random +seed=10"
+      "+test=random +seed=10",
+      "+test=workload +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

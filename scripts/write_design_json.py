@@ -19,7 +19,8 @@ runs = [f"+test={name} +seed={index + 1}" for index, name in enumerate([
 macros = ["lrm_slice", "fakeram_256x128", "fakeram7_256x256", "fakeregfile_128x64"]
 slice_bench_files = ["tb/slice/lrm_slice_model.sv", "tb/slice/lrm_slice_tb.sv"]
 slice_runs = [f"+test={name} +seed={index + 1}" for index, name in enumerate([
-        "lanes", "inserts", "pending", "conflicts", "registers", "reset", "random", "random", "random", "random"])]
+        "lanes", "inserts", "pending", "conflicts", "registers", "reset", "random", "random", "random", "random",
+        "workload"])]
 
 slice_common = [f for f in common if "lrm_sram_cache" not in f and "lrm_sram_delay" not in f
                 and "lrm_sync" not in f and "lrm_reset_sync" not in f]
