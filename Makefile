@@ -328,5 +328,8 @@ $(ECO_RTL_STAMP): $(ECO_PATCHES) $(shell find rtl -name '*.sv')
 .PHONY: eco-rtl
 eco-rtl: $(ECO_RTL_STAMP)
 
+# ECO revision's layout
+include flow/eco/eco.mk
+
 # Hand-off views
 -include flow/handoff/handoff.mk

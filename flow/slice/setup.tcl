@@ -2,6 +2,8 @@
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build_dir build/slice
+# The ECO revision's views come from its own folder
+if {[info exists ::env(SLICE_BUILD_DIR)]} { set build_dir $::env(SLICE_BUILD_DIR) }
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
