@@ -709,7 +709,9 @@ cycle, the bank of the pending insert does the following.
    the probe is dropped and counted in ``INSERT_DROPS``.
 
 The insert is therefore written in cycle 10, 11 or 12, never later, and
-``INSERTS`` counts every insert once in both revisions. Only the probe in
+``INSERTS`` counts every insert once in both revisions. In the ECO revision
+the count is taken in the cycle after the write, within the three cycles
+that every counter is allowed. Only the probe in
 cycle 12, of the beat accepted five cycles after the insert's beat, can be
 dropped. The probe in cycle 10 + k belongs to the beat accepted 3 + k cycles
 after the insert's beat. Probes to other banks are never affected.
