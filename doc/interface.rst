@@ -907,7 +907,7 @@ Slice registers
 
 The slice holds the registers at offsets 8'h00 to 8'h18 of the register map.
 Bits 1 and 0 of ``csr_addr`` are ignored. Any other address reads as 0 and
-ignores a write, and so does ``SLICE_ID``.
+ignores a write. A write to ``SLICE_ID`` is ignored too.
 
 An access whose ``csr_valid`` is first taken on edge c is performed on edge
 c+1, which raises ``csr_ready`` for one cycle. A read gives on ``csr_rdata``
