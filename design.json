@@ -70,7 +70,7 @@
       "+test=regs +seed=6",
       "+test=core_reset +seed=7",
       "+test=reg_reset +seed=8",
-      "+test=wrap +seed=9",
+      "+test=arbitration +seed=9",
       "+test=collision +seed=10",
       "+test=aligned +seed=11",
       "+test=restart +seed=12"

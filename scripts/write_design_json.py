@@ -15,7 +15,7 @@ top_files = sorted(str(p.relative_to(root)) for p in (root / "rtl/top").glob("*.
 bench_files = ["tb/lrm_model.sv", "tb/lrm_tb.sv"]
 runs = [f"+test={name} +seed={index + 1}" for index, name in enumerate([
         "workload", "repeats", "conflicts", "gaps", "idle", "regs", "core_reset", "reg_reset",
-        "wrap", "collision", "aligned", "restart"])]
+        "arbitration", "collision", "aligned", "restart"])]
 macros = ["lrm_slice", "fakeram_256x128", "fakeram7_256x256", "fakeregfile_128x64"]
 slice_bench_files = ["tb/slice/lrm_slice_model.sv", "tb/slice/lrm_slice_tb.sv"]
 slice_runs = [f"+test={name} +seed={index + 1}" for index, name in enumerate([
