@@ -935,7 +935,8 @@ that took the request's exchange cycle.
      - t+4
    * - ``INSERTS``
      - The write of an insert
-     - The write edge: t+6, or t+6 to t+8 in the ECO revision
+     - The write edge t+6, or in the ECO revision the edge after the write
+       (t+7 to t+9)
    * - ``INSERT_DROPS``
      - A probe dropped for the pending insert
      - t+3, the write edge
