@@ -60,16 +60,20 @@ Lines from mutants/mutants.csv, before and after::
 
 Each check was seen to fail on a bad input:
 
-* Revision setting. On the ECO RTL (the committed patch applied to a copy
-  of ``rtl``) without ``+revision=eco``, ``pending`` gave 557 errors,
-  ``conflicts`` 69, ``registers`` 108, ``reset`` 22 and the four ``random``
-  runs 116 to 153, and ``workload`` 22. On the base RTL with
+* Revision setting. On the ECO RTL (the patch of commit 750929f applied to
+  a copy of ``rtl``) without ``+revision=eco``, ``pending`` gave 557 errors,
+  ``conflicts`` 71, ``registers`` 110, ``reset`` 22, the four ``random`` runs
+  118 to 157 and ``workload`` 22. On the base RTL with
   ``+revision=eco``, ``pending`` gave 556 errors, ``conflicts`` 69, ``reset``
   21 and ``random`` (seed 7) 116. Verilator and the simulator gave the same
   counts wherever both were run. ``lanes`` and ``inserts`` pass
   either way, because no probe meets a pending insert in cycles 10 to 12
   there. With matching settings every run passes on both revisions, in
   both simulators.
+* ECO counting. That patch counts an ECO insert in ``INSERTS`` one edge
+  after its write, and the model follows it. The earlier patch (commit
+  63ab1e4), which counts on the write edge, now fails six runs with one to
+  four errors each, wherever a read lands on that edge.
 * Lane 11. A copy of the crossbar with the surviving mutant written in
   failed nine of the ten runs of the time (all but ``lanes``), for example
   ``read-back of the insert on lane 11 into bank 0: expected a hit of lane
