@@ -46,7 +46,7 @@ before (the top's bench, report of the last whole slice sign-off) and after
      - 20 of 20 (97 set aside)
    * - RTL simulation of all runs
      - 15.9 s
-     - 1.75 to 2.06 s
+     - 1.75 to 2.47 s
    * - Cycles per run
      - 6,384 to 80,632
      - 1,664 to 7,056
