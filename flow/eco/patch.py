@@ -24,7 +24,7 @@ import random
 import re
 import sys
 
-WIDTH = 2048
+WIDTH = 8192
 MASK = (1 << WIDTH) - 1
 
 # Liberty functions
@@ -281,22 +281,33 @@ class Simulator:
 
 
 class Leaves:
+    """Random values of registers, ports and SRAM outputs.
+
+    A quarter of the vectors are dense (nearly all ones) and a quarter sparse,
+    the same vectors for every leaf, so that long carry chains and wide
+    decodes, which need many equal bits at once, are exercised too.
+    """
+
     def __init__(self, seed):
         self.seed = seed
         self.cache = {}
+        generator = random.Random(f'{seed}:modes')
+        first = generator.getrandbits(WIDTH)
+        second = generator.getrandbits(WIDTH)
+        self.dense = first & second
+        self.sparse = first & (MASK ^ second)
+        self.uniform = MASK ^ first
 
     def value(self, key):
         if key not in self.cache:
             generator = random.Random(f'{self.seed}:{key}')
-            # Sparse and dense values both occur, so that rare conditions such
-            # as one bank of sixteen being selected are exercised.
-            choice = generator.random()
-            value = generator.getrandbits(WIDTH)
-            if choice < 0.25:
-                value &= generator.getrandbits(WIDTH)
-            elif choice < 0.5:
-                value |= generator.getrandbits(WIDTH)
-            self.cache[key] = value
+            uniform = generator.getrandbits(WIDTH)
+            dense = 0
+            sparse = MASK
+            for _ in range(5):
+                dense |= generator.getrandbits(WIDTH)
+                sparse &= generator.getrandbits(WIDTH)
+            self.cache[key] = (uniform & self.uniform) | (dense & self.dense) | (sparse & self.sparse)
         return self.cache[key]
 
 
