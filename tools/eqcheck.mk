@@ -80,4 +80,14 @@ top-equivalence: $(EQUIV_TOP_STAGE) design.json tools/eqcheck_job.py flow/common
 	$(call equiv_level,top,design.json,$(EQUIV_TOP_DB),build/top/synth/stages, \
 	    $(EQUIV_CELL_LIBS) $(EQUIV_LIB_DIR)/fakeram7_256x256.lib $(EQUIV_LIB_DIR)/fakeregfile_128x64.lib,lrm_slice)
 
+
+
+# ECO slice: the routed ECO database against the patched RTL
+EQUIV_ECO_DB ?= build/eco/slice/final/lrm_slice.odb
+EQUIV_ECO_STAGE ?= build/eco/slice/stamps/fill
+
+.PHONY: eco-equivalence
+eco-equivalence: $(EQUIV_ECO_STAGE) designs/lrm_slice_eco.json tools/eqcheck_job.py flow/common/write_netlist.tcl
+	$(call equiv_level,slice_eco,designs/lrm_slice_eco.json,$(EQUIV_ECO_DB),build/eco/slice/synth/stages, \
+	    $(EQUIV_CELL_LIBS) $(EQUIV_LIB_DIR)/fakeram_256x128.lib,)
 .DEFAULT_GOAL := $(equiv_default_goal)
