@@ -296,19 +296,26 @@ $(OWN_CHECKS): PNR_THREADS = $(CHECK_THREADS)
 own-checks:
 	$(MAKE) -k $(OWN_CHECKS)
 
-# Sign-off of both levels from their GDS, then the own checks on the same layout
-# signoff writes each level's final netlist and parasitics to build/signoff/NAME,
-# and the own checks read them there.
+# Sign-off of both revisions at both levels from their GDS, then the own
+# checks on the same layouts. signoff writes each level's final netlist and
+# parasitics to build/signoff/NAME, and the own checks read them there.
 SIGNED_OFF := CHECK_SLICE_DB=$(SLICE)/final/lrm_slice.odb CHECK_TOP_DB=$(BUILD)/top/final/lrm_top.odb \
     CHECK_SLICE_OUT=$(BUILD)/signoff/lrm_slice CHECK_TOP_OUT=$(BUILD)/signoff/lrm_top FLAT_CLOCKS=propagated
+SIGNED_OFF_ECO := CHECK_SLICE_DB=$(BUILD)/eco/slice/final/lrm_slice.odb CHECK_TOP_DB=$(BUILD)/top/final/lrm_top.odb \
+    CHECK_SLICE_OUT=$(BUILD)/signoff/lrm_slice-eco CHECK_TOP_OUT=$(BUILD)/signoff/lrm_top-eco FLAT_CLOCKS=propagated \
+    CHECKS=$(BUILD)/checks/eco
 
 signoff:
 	$(MAKE) slice-gds slice-views
 	$(MAKE) top-gds
+	$(MAKE) eco
 	@status=0; \
 	$(call signoff_run,signoff/lrm_slice.toml,) || status=1; \
 	$(call signoff_run,signoff/lrm_top.toml,) || status=1; \
+	$(call signoff_run,signoff/lrm_slice_eco.toml,) || status=1; \
+	$(call signoff_run,signoff/lrm_top_eco.toml,) || status=1; \
 	$(MAKE) own-checks $(SIGNED_OFF) || status=1; \
+	$(MAKE) own-checks $(SIGNED_OFF_ECO) || status=1; \
 	exit $$status
 
 # ECO revision sources

@@ -12,15 +12,33 @@ read_tree_timing {estimate_parasitics -global_routing}
 # an unplaced netlist, and the wait count's high bit now reaches all sixteen
 # arbiters. Only the patched paths fail, so only they are sized and buffered.
 # Each round is routed and extracted anew, as in the base's routed repair.
+# The clock tree is frozen: its cells keep their places and sizes, so the
+# legalizer shifts other cells around them
+set tree_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]] || [string match ICG* $master]} {
+        lappend tree_cells $inst
+        $inst setPlacementStatus FIRM
+        $inst setDoNotTouch 1
+    }
+}
+puts "eco repair: [llength $tree_cells] clock tree cells held"
+
 set rules $platform/rcx_patterns.rules
 routed_extraction $rules
 puts [format "eco before repair: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 eco_setup_repair 12 $rules $report_dir/repair_drc.rpt
 detailed_route -output_drc $report_dir/repair_drc.rpt -verbose 1
+foreach inst $tree_cells {
+    $inst setDoNotTouch 0
+    $inst setPlacementStatus PLACED
+}
 write_db $eco_dir/3_repair.odb
 
 exact_routed_extraction $rules
 puts [format "eco repaired: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+report_stage repair
 foreach corner {SS FF} {
     report_checks -corner $corner -path_delay max -group_path_count 10 -format end -digits 1 \
         > $report_dir/repair_setup_$corner.txt

@@ -1,0 +1,22 @@
+# ECO revision: the top's own layout unchanged, with the ECO slice in place
+include = ["signoff/lrm_top.limits.toml", "signoff/lrm_top.common.toml"]
+name = "lrm_top-eco"
+design = "designs/lrm_top_eco.json"
+
+[files]
+synth = "build/top/synth/lrm_top.v"
+def = "build/eco/top/final/lrm_top.def"
+gds = "build/eco/top/final/lrm_top.gds"
+
+[frozen]
+start = "build/top/final/lrm_top.def"
+keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "the top keeps its own layout for the ECO, and only the slice inside it changes"
+
+# The ECO slice, as the ECO stage writes it, with its own whole run
+[[macro]]
+name = "lrm_slice"
+lef = "build/eco/slice/views/lrm_slice.lef"
+lib = { slow = "build/eco/slice/views/lrm_slice_SS.lib", typical = "build/eco/slice/views/lrm_slice_TT.lib", fast = "build/eco/slice/views/lrm_slice_FF.lib" }
+gds = "build/eco/slice/final/lrm_slice.gds"
+report = "build/signoff/lrm_slice-eco/report.json"
