@@ -82,8 +82,10 @@ Findings
        clocks the pending-insert valid bit, and the flops of the ECO join it.
      - Base revision: the ungated leaf ``clkbuf_leaf_112_clk`` in Slice first
        pass to GDS and whole sign-off, the same leaf in the slice signed off
-       on commit 76cb5f8. ECO revision: not covered yet, since neither
-       ``+test=conflicts`` on its RTL nor the ECO report has been run.
+       on commit 76cb5f8. ECO revision: both wait-count flops sit on that
+       leaf (``clknet_leaf_112_clk`` in the ECO slice, ECO slice run record),
+       and ``+test=arbitration +revision=eco`` writes every insert of a run
+       of one byte value (16 of 16).
    * - 7
      - The register handshake raced each reset. A write raised just before
        ``reg_rst_n`` could still land in the core, and a core reset 2 ns after
@@ -205,7 +207,7 @@ The interface or the plan now settles each of them.
      - Positions, locations and distances are taken modulo 2\ :sup:`40`.
        Backward extension stops at data from before the last core reset rather
        than at position 0.
-     - ``+test=wrap``
+     - ``+test=core_reset`` (its last part, the former wrap run)
    * - 17
      - A verifying candidate whose window comparison failed (a fingerprint
        collision) got no match record, and a consumer waiting for the match of
