@@ -460,12 +460,26 @@ the ones the block is released on.
 Revisions
 ---------
 
-The block ships in two revisions with the same outline, pins, clock tree and
-supply. The base revision is the one these notes measure. The ECO revision
-changes how a bank arbiter orders the pending insert against probes, as the
-ECO revision section of the Neligh-LRM interface states. How the two
-revisions' layouts, views and figures differ is to be added here when the ECO
-revision's databases are built.
+The block ships in two revisions with the same outline, pins, pin order,
+clock tree and supply. The base revision is the one these notes measure. The
+ECO revision changes how a bank arbiter orders the pending insert against
+probes, as the ECO revision section of the Neligh-LRM interface states.
+
+At the ports and registers the revisions differ only in behaviour. The
+register map, the reset values and every port's timing are the same. In the
+ECO revision a probe to the bank of a waiting insert is served in the first
+two cycles, so ``INSERT_DROPS`` counts fewer probes and hits can come from
+buckets that the base revision would already have rewritten. ``INSERTS``
+counts an insert one cycle after its write. No register tells the revisions
+apart, so the chip team picks one by the views it integrates.
+
+In the layout only the slice differs. The ECO slice is the base slice with
+173 cells added or moved (the ECO slice run record lists them), and its
+abstract is byte-identical to the base's, so the top's floorplan, routing and
+clock tree are the same in both. Each revision has its own slice GDS, merged
+top GDS, netlists, Liberty and SPEF. ``make handoff REVISION=eco`` builds the
+ECO revision's views into ``build/handoff/eco`` once ``make eco`` has built
+its database.
 
 
 Typical-only SRAM views
