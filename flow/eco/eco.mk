@@ -75,7 +75,7 @@ ECO_TOP := $(ECO)/top
 
 $(ECO_TOP)/final/lrm_top.gds: $(TOP_BUILD)/final/lrm_top.def flow/top/gds.py $(ECO_STAMPS)/gds eco-views
 	@mkdir -p $(@D)
-	cp $(TOP_BUILD)/final/lrm_top.def $(ECO_TOP)/final/lrm_top.def
+	cp $(TOP_BUILD)/final/lrm_top.def $(TOP_BUILD)/final/lrm_top.odb $(ECO_TOP)/final/
 	$(KLAYOUT) -zz -r flow/top/gds.py -rd in_def=$(ECO_TOP)/final/lrm_top.def -rd slice_lef=$(ECO_SLICE)/views/lrm_slice.lef \
 	    -rd slice_gds=$(ECO_SLICE)/final/lrm_slice.gds -rd out_gds=$@ > $(ECO_LOGS)/top_gds.log 2>&1
 

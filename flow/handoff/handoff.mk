@@ -14,6 +14,8 @@ REVISION ?= base $(if $(HANDOFF_ECO_READY),eco)
 # run must be of the revision's layout. The ECO's are named once they exist.
 HANDOFF_SIGNOFF_TOP_base ?= build/signoff/lrm_top
 HANDOFF_SIGNOFF_SLICE_base ?= build/signoff/lrm_slice
+HANDOFF_SIGNOFF_TOP_eco ?= build/signoff/lrm_top-eco
+HANDOFF_SIGNOFF_SLICE_eco ?= build/signoff/lrm_slice-eco
 
 .PHONY: handoff handoff-views pin-order-doc
 
