@@ -73,23 +73,26 @@ set anchor_master [$anchor getMaster]
 set clock_net [[$anchor findITerm CLK] getNet]
 set enable_net [[$anchor findITerm SE] getNet]
 
-# The chain's next scan input after the anchor, through the buffers and
-# inverter pairs that repair put on its output
-proc next_scan_input {net} {
-    set work [list $net]
+# The chain's next element after the anchor. Where repair put hold buffers
+# between the anchor and its successor, and they serve the chain alone, the
+# new flops go in front of them, so that the successor keeps its hold delay.
+# Otherwise they go right in front of the successor's scan input.
+proc next_scan_element {net} {
+    set work [list [list $net ""]]
     set seen {}
     while {[llength $work]} {
-        set net [lindex $work 0]
+        lassign [lindex $work 0] net first
         set work [lrange $work 1 end]
         if {[lsearch -exact $seen $net] >= 0} continue
         lappend seen $net
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
-            if {[[$iterm getMTerm] getName] eq "SI"} { return $iterm }
+            set hop [expr {$first eq "" ? $iterm : $first}]
+            if {[[$iterm getMTerm] getName] eq "SI"} { return [list $hop $iterm] }
             set master [[[$iterm getInst] getMaster] getName]
             if {[regexp {^(BUF|HB|INV)} $master]} {
                 foreach output [[$iterm getInst] getITerms] {
-                    if {[$output isOutputSignal]} { lappend work [$output getNet] }
+                    if {[$output isOutputSignal]} { lappend work [list [$output getNet] $hop] }
                 }
             }
         }
@@ -97,13 +100,35 @@ proc next_scan_input {net} {
     return ""
 }
 
-set scan_input [next_scan_input [[$anchor findITerm QN] getNet]]
+proc serves_chain_alone {hop scan_input} {
+    set iterm $hop
+    while {$iterm ne $scan_input} {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {![regexp {^(BUF|HB)} $master]} { return 0 }
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal]} { set net [$output getNet] }
+        }
+        set loads [lsearch -all -inline -not [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? "" : $term}}] ""]
+        if {[llength $loads] != 1} { return 0 }
+        set iterm [lindex $loads 0]
+    }
+    return 1
+}
+
+lassign [next_scan_element [[$anchor findITerm QN] getNet]] first_hop scan_input
 if {$scan_input eq ""} { error "no scan successor of [$anchor getName]" }
+if {$first_hop ne $scan_input && [serves_chain_alone $first_hop $scan_input]} {
+    set scan_input $first_hop
+    puts "eco patch: new flops go in front of the hold buffers before [[[lindex [next_scan_element [[$anchor findITerm QN] getNet]] 1] getInst] getName]"
+}
 set scan_net [$scan_input getNet]
 $scan_input disconnect
 set chain_net $scan_net
 foreach register [dict get $patch registers] {
-    set inst [odb::dbInst_create $block $anchor_master [dict get $register name]]
+    # The database keeps brackets in a flop's name escaped, as the base's
+    # flops have them, so that the name is not read as a bus bit
+    set name [string map {[ \\[ ] \\]} [dict get $register name]]
+    set inst [odb::dbInst_create $block $anchor_master $name]
     [$inst findITerm D] connect [net_of [dict get $register data]]
     [$inst findITerm QN] connect [net_of [dict get $register output]]
     [$inst findITerm CLK] connect $clock_net
@@ -115,7 +140,17 @@ foreach register [dict get $patch registers] {
     set chain_net [net_of [dict get $register output]]
     lappend added $inst
 }
-$scan_input connect $chain_net
+
+# The successor sits on another clock leaf, which sign-off's fast corner reads
+# up to 35 ps later than the new flops' leaf, so its scan input gets a hold
+# buffer as the base's chain hops do.
+set hold_buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] eco_scan_hold]
+set hold_net [odb::dbNet_create $block eco_net_scan_hold]
+[$hold_buffer findITerm A] connect $chain_net
+[$hold_buffer findITerm Y] connect $hold_net
+$scan_input connect $hold_net
+changed $hold_net
+lappend added $hold_buffer
 changed $clock_net
 changed $enable_net
 
