@@ -7,8 +7,9 @@ seen at the ports of ``lrm_top`` and at the ports of the hardened slice
 ``lrm_slice``, the register map and the record formats. It is written to be
 verified from: every rule that the testbench checks is stated here once.
 
-``LANES`` (L) is 16 in the built design. Where a rule depends on L it is given
-for L = 16, and the L = 8 variant is noted.
+``LANES`` (L) is 16. The delivered block is built and tested at L = 16 only,
+and every rule here is given for that value. The slice's RTL takes L as a
+parameter, but the top's position and insert logic assume 16 lanes.
 
 
 Clocks and resets
@@ -80,8 +81,7 @@ source the block reports lies within 2\ :sup:`32` blocks of the current
 position).
 
 ``in_ready`` falls when the sweep runs, or when the candidate FIFO has fewer
-than 14 free entries. With L = 8 it is also low in every second cycle after an
-accepted beat, so the block accepts at most one beat in two cycles.
+than 14 free entries.
 
 The pin order of the stream is that of the abutting staging buffer. From west
 to east along the south edge: ``in_data[0]`` to ``in_data[127]``, then
@@ -815,8 +815,7 @@ on the edge that samples it, and an output given on edge e changes just after
 e, so that the next edge samples it. In the pipeline of the plan the slice
 takes a beat on edge 1, gives its fingerprints on edge 2, takes all
 fingerprints back on edge 4 and gives a hit on edge 9. The rules below are
-for L = 16. At L = 8 a beat feeds the lanes in two halves, and that timing is
-not given here.
+for L = 16, the only value delivered.
 
 Fingerprints
 ~~~~~~~~~~~~
