@@ -186,9 +186,20 @@ dict for {name net} $changed_nets {
 }
 
 # Places
-# Each new cell starts at the mean of the base cells it connects to, and the
-# legalizer then moves only the new cells to free sites nearby.
-set pending $added
+# The new flops start on the anchor, so that the clock leaf they join stays
+# compact. Each other new cell starts at the mean of the base cells it
+# connects to, and the legalizer then moves only the new cells to free sites
+# nearby.
+lassign [$anchor getLocation] anchor_x anchor_y
+set pending {}
+foreach inst $added {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        $inst setLocation $anchor_x $anchor_y
+        $inst setPlacementStatus PLACED
+    } else {
+        lappend pending $inst
+    }
+}
 for {set round 0} {$round < 4 && [llength $pending]} {incr round} {
     set next {}
     foreach inst $pending {
