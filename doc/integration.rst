@@ -474,7 +474,7 @@ counts an insert one cycle after its write. No register tells the revisions
 apart, so the chip team picks one by the views it integrates.
 
 In the layout only the slice differs. The ECO slice is the base slice with
-173 cells added or moved (the ECO slice run record lists them), and its
+184 cells added or moved (the ECO report lists each one), and its
 abstract is byte-identical to the base's, so the top's floorplan, routing and
 clock tree are the same in both. Each revision has its own slice GDS, merged
 top GDS, netlists, Liberty and SPEF. ``make handoff REVISION=eco`` builds the

@@ -299,7 +299,7 @@ which a probe's result is lost, and each is counted.
 
 
 Candidates, verification and matches
------------------------------------
+------------------------------------
 
 Every accepted hit leaves as a candidate record, except a folded hit (see
 below). With ``rec_ready`` high, the candidate record of a beat's hit is

@@ -80,7 +80,10 @@ RTL (``make eco-equivalence``, EQUIVALENT).
 
 The first routed result also moved two clock buffers by 0.05 and 0.11 um,
 which the sign-off ``frozen`` check found. The repair now holds every clock
-tree cell in place and size.
+tree cell in place and size. Sign-off read the new scan hop from the second
+wait-count flop to its successor, which sits on another clock leaf, at
+-4.8 ps of hold at FF where the flow's own timing read +37.6 ps, so that hop
+now has a hold buffer (+28 ps in the flow).
 
 Result
 ------
@@ -96,35 +99,36 @@ Result
      - Resized
      - Removed
    * - Patch, placed beside the arbiters
-     - 
-     - 
-     - 88
+     -
+     -
+     - 89
      - 0
      - 0
      - 25
    * - Routed, before repair
      - -363.0
      - +16.4
-     - 88
+     - 89
      - 0
      - 0
      - 25
    * - Repaired and filled (final)
-     - +8.2
+     - +8.3
      - +16.4
-     - 88
-     - 85
-     - 201
+     - 92
+     - 92
+     - 198
      - 25
 
-The bound is 250 cells added or moved per slice, and the ECO has 173
-(``build/eco/slice/reports/eco_report.txt`` lists each cell). The 88 added
-cells are 86 logic cells and the two wait-count flops, which are scan flops
-on the pending insert's ungated clock leaf, stitched into its chain behind
-``u_master.pending_valid``. Moved cells are neighbours shifted by the
-legalizer for resized cells. The router found no violation, the macros, pins
-and outline are unchanged, and the slice's abstract is byte-identical to the
-base's.
-
-Not checked here: the ECO's sign-off figures, which its own whole run gives
-(see the README).
+The bound is 250 cells added or moved per slice, and the ECO has 184
+(``build/eco/slice/reports/eco_report.txt`` lists each cell). The 92 added
+cells are 86 logic cells of the patch, the two wait-count flops, a hold
+buffer on the scan hop behind them and three buffers of the repair. The
+flops are scan flops on the pending insert's ungated clock leaf
+(``clknet_leaf_112_clk``), placed beside ``u_master.pending_valid`` and
+stitched into its chain behind it. Moved cells are neighbours shifted by the
+legalizer for resized cells. The router found no violation, and the slice's
+abstract is byte-identical to the base's. The ECO slice's whole sign-off run
+is in the record of both revisions' sign-off: setup +13.8 ps, hold +15.9 ps,
+and its ``frozen`` check found no change to ports, pins, pin order, outline
+or clock tree.
