@@ -148,6 +148,62 @@ area is standard cells without taps, in um2; utilization is the flow's.
      - 43,445
      -
 
+   * - `bench_seeds`_
+     - top bench
+     - b3193f4
+     - simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `slice_bench`_
+     - slice bench
+     - 7ef6225
+     - simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `eco_slice`_
+     - ECO slice
+     - 31f2f33
+     - GDS
+     - +8.3 (flow)
+     - 0
+     - +16.4 (flow)
+     - 0
+     - 0
+     - 49,522
+     - 55.7%
+   * - `both_revisions_signoff`_
+     - slice, ECO slice
+     - 31f2f33
+     - sign-off, OPEN
+     - +5.0, +13.8
+     - 0
+     - +15.9, +15.9
+     - 0
+     - 0
+     - 49,455, 49,522
+     - 55.64%, 55.65%
+   * - `both_revisions_signoff`_
+     - top, ECO top
+     - 31f2f33
+     - sign-off
+     - +8.2, +8.2 ps
+     - 0
+     - +7.1, +7.1 ps
+     - 0
+     - 0
+     - 43,445
+     -
+
 .. _slice_first_synthesis: slice_first_synthesis.rst
 .. _top_second_route: top_second_route.rst
 .. _top_first_route: top_first_route.rst
@@ -158,3 +214,7 @@ area is standard cells without taps, in um2; utilization is the flow's.
 .. _slice_first_placement: slice_first_placement.rst
 .. _slice_hit_budget: slice_first_placement.rst
 .. _top_first_placement: top_first_placement.rst
+.. _bench_seeds: bench_seeds.rst
+.. _slice_bench: slice_bench.rst
+.. _eco_slice: eco_slice.rst
+.. _both_revisions_signoff: both_revisions_signoff.rst

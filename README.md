@@ -10,74 +10,112 @@ four hardened slices (`lrm_slice`, 16 index SRAMs each) under a top level
 (`lrm_top`) that holds the verify cache, the delay line and the rest of the
 logic.
 
-![Routed top: four slices in the corners, the spine with the verify cache and its wires between them](doc/pictures/lrm_top_routed.png)
+![Routed block: four slices in the corners with their 16 index SRAMs and pin edges facing the spine, and the spine with the verify cache, the delay line and the top's placed cells](doc/pictures/lrm_top_routed.png)
 
-The picture is the routed top of commit ef91850 with its signal wires, drawn
-by `flow/common/picture.tcl` (`PICTURE_WIRES=1`).
+The picture is the routed top of commit ef91850 with the routed slice of
+commit 76cb5f8 drawn into each slice instance: index SRAMs in orange, the
+verify cache in green, the delay line in purple, SRAM pin edges in black, the
+top's cells in dark blue, the slices' cells in light blue, the slices' and the
+top's pin edges in red and the M8 and M9 supply straps in grey. It is drawn in
+KLayout by `flow/common/picture_block.py` from both DEFs.
+
+The block is built and tested with 16 fingerprint lanes (L = 16) only. The
+slice's RTL takes L as a parameter, but the top's position and insert logic
+assume 16 lanes, and nothing at L = 8 is built.
+
+The block ships in two revisions. The base revision gives a pending insert
+priority over probes to its bank. In the ECO revision the probe wins unless
+the insert has already waited two cycles (specification, section "ECO
+revision"). The ECO is a patch on the routed base slice; the top's own
+layout is the same in both.
 
 ## Targets and results
 
-Both levels are signed off. The slice's whole sign-off run on commit 76cb5f8
-and the top's on the layout of commit ef91850 each gave SIGNOFF PASS, with
-nothing pending (runs/top_second_route.rst). Figures come from the runs
-named in the last column (records in `runs/`), made on the commits those
-records name.
+The figures come from whole sign-off runs of all four configurations on
+commit 31f2f33, recorded in runs/both_revisions_signoff.rst.
+No level gives SIGNOFF PASS: every check passes except the slice's
+die-area goal, which reads 54,584.02 um2 against a limit of 54,584 um2 (see
+Status), so both slices give SIGNOFF OPEN and both tops follow them as OPEN.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Base | ECO |
 |---|---|---|---|
-| Core clock at SS, slice | 714 ps | setup slack +5.0 ps (sign-off) | runs/top_second_route.rst |
-| Hold at FF, slice | met | +15.9 ps (sign-off) | runs/top_second_route.rst |
-| Core clock at SS, top | 714 ps | setup slack +8.2 ps (sign-off), +3.3 ps flat across both levels | runs/top_second_route.rst |
-| Hold at FF, top | met | +7.1 ps (sign-off), +7.0 ps flat | runs/top_second_route.rst |
-| Probes per cycle | L = 16, at least 99% | 15.98 (99.9%) | sign-off goals, test=workload |
-| Beat in to candidate out | at most 12 cycles | 12 | sign-off goals, all runs |
-| SLVT share | at most 28% of cells | top 23.8%, slice 0%, whole block 4.3% (routed) | own check on the signed-off levels |
-| Slice utilization | 56% at routing | 55.64% (sign-off) | runs/top_second_route.rst |
-| Channel between slices | at most 12 um | 11.95 um | own check on the routed top |
-| Static IR drop | 3% per rail | slice 0.474% of its 1% share, top 1.92% (VDD) and 1.85% (VSS) of its 2% | runs/slice_first_signoff.rst, runs/top_second_route.rst |
-| Mutants caught | 26 of 30, 14 of 20 | top 30 of 30 and 20 of 20, slice 29 of 30 and 20 of 20 | sign-off, runs/top_second_route.rst |
-| Coverage | 90% of lines and branches | top 99.8% and 98.8%, slice 100% | sign-off |
-| Cells | about 290,000 | 211,009 routed without taps and fill: slice 41,891 (x4), top 43,445 | stage summaries of the signed-off layouts |
-| Die | 1.5:1 | 663.0 x 442.0 um, 293,046 um2 | doc/plan.rst, outline at RTL freeze |
+| Core clock at SS, slice | 714 ps | setup slack +5.0 ps | +13.8 ps |
+| Hold at FF, slice | met | +15.9 ps | +15.9 ps |
+| Core clock at SS, top | 714 ps | +8.2 ps; +3.3 ps flat across both levels | +8.2 ps; +3.3 ps flat |
+| Hold at FF, top | met | +7.1 ps; +7.0 ps flat | +7.1 ps; +7.0 ps flat |
+| Probes per cycle | L = 16, at least 99% | 15.98 (99.9%) | 15.98 (99.9%) |
+| Beat in to candidate out | at most 12 cycles | 12 | 12 |
+| ECO cells added or moved | at most 250 a slice | | 184 (92 added, 92 moved; 198 resized, 25 removed) |
+| SLVT share | at most 28% of cells | top 23.8%, slice 0%, block 4.3% | top 23.8%, slice 0%, block 4.3% |
+| Slice utilization | 56% at routing | 55.64% | 55.65% |
+| Channel between slices | at most 12 um | 11.95 um | same layout |
+| Static IR drop | 3% per rail | slice 0.478% of its 1%, top 1.913% VDD and 1.850% VSS of its 2% | slice 0.515%, top 1.913% and 1.850% |
+| Port skew at the top | sign-off's bar | 18.7 ps | 18.7 ps |
+| Coverage, top bench | 90% of lines and branches | 99.8%, 99.4% | 99.8%, 99.4% |
+| Coverage, slice bench | 90% of lines and branches | 100%, 100% | 100%, 100% |
+| Mutants caught | 85% of 30, 70% of 20 | top 30 and 20, slice 30 and 20 | top 30 and 20, slice 30 and 20 |
+| Die | 1.5:1, fixed at RTL freeze | 663.0 x 442.0 um, 293,046 um2; slice 266.004 x 205.2 um | same |
+| Cells | about 290,000 | 241,265 routed without taps and fill: slice 49,455 (x4), top 43,445 | slice plus 92 added and 25 removed a slice |
 
-The top's margins on drop (1.92% of 2%) and slew (312.8 ps of 320 ps) are
-thin. The cell count is below the specification's figure of about 290,000,
-which was planned as 65,000 a slice. The design was not padded to reach it.
+The cell count is below the specification's figure of about 290,000, which
+was planned as 65,000 a slice (the plan, section on sizes, says where the
+estimate went wrong). Nothing was padded or cut. The earlier README figure of
+211,009 took the slice's taps off twice.
+
+Own checks on the signed-off outputs, base revision: scan shift through all
+48 chains, the four-state reset, flat timing at SS and FF in both modes
+(setup +3.3 ps, hold +7.0 ps), clock arrival across the levels (offset at
+most 14.8 ps of 30), utilization, channels and the SLVT share all pass.
+The same checks pass on the ECO revision: 48 chains (one chain of each slice is 956 flops long), flat timing +3.3 ps setup and +7.0 ps hold, clock arrival offset at most 14.9 ps.
+
+### Thin margins
+
+Three margins of the top are thin: the drop (1.913% of the top's 2%), the
+slew at `load_slew26947/A` (312.8 ps of 320 ps) and flat setup (+3.3 ps, on
+the exchange path into the slices). They pass, and the ECO left the top's
+layout as it was, so they were left. What might raise them (more M7 straps
+over the spine, a larger driver before that pin, the exchange registers moved
+nearer the slices' pin edges) was not tried. The ECO slice's setup
+(+13.8 ps) is thin in the same way.
 
 ## Status
 
-RTL freeze: the RTL of both levels is frozen as of commit 76cb5f8. The
-outline at freeze is the slice of 266.0 x 205.2 um and the die of 663.0 x
-442.0 um (293,046 um2), derived in the plan (section "Outline at RTL
-freeze"). A later RTL change needs a reason from a report, a review or a
-failing test.
+RTL freeze: the base RTL of both levels is frozen as of commit 76cb5f8, with
+the outline of the slice at 266.004 x 205.2 um and the die at 663.0 x 442.0 um
+(293,046 um2), derived in the plan. The ECO's RTL change is the patch in
+`eco/`, which make applies to a copy.
 
-Closed: the specification (doc/interface.rst), the plan (doc/plan.rst), the
-review table (doc/design_review.rst), the full RTL of both levels, the
-reference model and the self-checking bench (12 runs, all passing, with
-mutants and coverage in CI), the constraints by mode at both levels, the
-flow from synthesis to GDS at both levels with the top merged with the
-slice's GDS, the slice's views for the top (one session a corner), SIGNOFF
-PASS at both levels, and the own checks on the signed-off outputs: scan shift
-through all 48 chains, the four-state reset, flat timing across both levels
-at SS and FF in both modes, the clock arrival across both levels, slice
-utilization, channel width and the SLVT share.
+Closed: the specification (doc/interface.rst) with the slice's own behaviour
+and the ECO revision, the plan, the review table, the RTL, the reference
+model with the revision as a setting, the top bench (12 runs, the same
+stimulus for a seed in both simulators) and the slice bench (11 runs), the
+constraints by mode, both flows to GDS, the ECO stage on the routed base
+slice with its report and equivalence proof, the hand-off views of both
+revisions (`make handoff`), the integration notes (doc/integration.rst), and
+every check of the sign-off command on all four configurations but the
+slice's die-area goal.
 
-`make signoff` on a fresh clone of commit 1c4a565 rebuilt both levels, gave
-SIGNOFF PASS on both and passed every own check, in 46 minutes.
+Open:
+- The slice's die-area goal in the locked limits (54,584 um2) is 0.02 um2
+  under the frozen outline, whose width 266.004 um is a whole number of
+  0.054 um sites. The outline may not change after freeze, so the item stands
+  in `signoff/pending` and every level reads SIGNOFF OPEN. The limit
+  misstates the frozen outline.
+- Release 1.0 is not marked: it needs `make signoff` on a fresh clone with
+  an empty HOME, after the item above is settled.
 
-Open: the functional ECO and hand-off.
+CI: a dry run of `.ci/run` on a clean clone of commit 273448d with an empty
+HOME passed 24 of 24 steps in 43 min 42 s, beside sign-off runs on the same
+machine. The commits after it changed the ECO stage and the sign-off
+configurations, whose steps were run here one by one but not as a whole CI.
 
-Known limits of the checks: the verify cache and delay line have typical
-timing views only, so every path through them is an estimate with a 10%
-derate. The record FIFO's entry gates now keep one free entry in hand, where
-the earlier gating kept two, and the bench reaches that limit (23 stored
-records of 24). The simulator and Verilator can draw different stimulus for
-the same seed in five of the twelve runs, so a failure seen in one may not
-show in the other. One slice mutant survives (29 of 30 caught): the
-crossbar's insert term of lane 11, which the top never drives at L = 16,
-where only lane 15 carries an insert. Catching it needs a bench of the slice
-alone, which the project does not have.
+Known limits of the checks: the verify cache, the delay line and the index
+SRAMs have typical timing views only, so every path through them is an
+estimate with a 10% derate. The record FIFO's entry gates keep one free entry
+in hand, and the bench reaches that limit (23 stored records of 24). The
+ECO's patch tool compares the two netlists by simulation; the equivalence
+check (`make eco-equivalence`) and sign-off's `equiv` and `rtl` checks prove
+the result.
 
 ## Using the repository
 
@@ -86,12 +124,27 @@ coverage and mutants of both levels, both flows at full size through
 detailed routing and fill with their route gates (a router violation or a
 negative slack that `signoff/pending` does not list fails), equivalence of
 each level's routed netlist with its RTL, the early sign-off runs and the
-own checks on the placed levels. `make signoff` rebuilds both levels from a
-clean checkout to GDS, runs the sign-off command on each and then the own
-checks on the signed-off outputs. Other targets: `make slice-route`,
-`make slice-gds`, `make slice-views`, `make top-route`, `make top-gds`,
-`make slice-signoff`, `make top-signoff` and `make own-checks`. Build
-output goes to `build/`.
+own checks on the placed levels, and the ECO stage with its route gate,
+equivalence and bench at both levels. `make signoff` rebuilds both levels and
+the ECO from a clean checkout to GDS, runs the sign-off command on the four
+configurations (`signoff/lrm_slice.toml`, `lrm_top.toml`, `lrm_slice_eco.toml`,
+`lrm_top_eco.toml`) and then the own checks on the signed-off outputs of
+each revision. Other targets: `make slice-route`, `make slice-gds`,
+`make slice-views`, `make top-route`, `make top-gds`, `make eco` (the ECO
+slice, its report in `build/eco/slice/reports/eco_report.txt`, its views and
+the top's GDS with it), `make eco-equivalence`, `make slice-signoff`,
+`make top-signoff` and `make own-checks`. Build output goes to `build/`.
+
+The hand-off views are built with `make handoff`, which writes each
+revision's GDS, netlists (with and without supply pins), LEF abstracts,
+Liberty and SPEF at SS, TT and FF, SDC for the `func` and `shift` modes, and
+pin-order tables into `build/handoff/REVISION/`, with a manifest of
+checksums. It reads the final folders of both levels as they stand and never
+rebuilds a level; `make handoff REVISION=base` or `REVISION=eco` builds one.
+Each build checks that the delivered SDC stands alone and gives the project
+SDC's slack at SS, and that the pin order matches the committed tables. The
+integration notes (doc/integration.rst) describe the views and what the chip
+must provide.
 
 The project needs the installed sign-off command `signoff` (configurations in
 `signoff/`, the locked limits of the specification in
