@@ -10,9 +10,10 @@ straps on M9 and two clocks. The behaviour at the ports is specified in the
 Neligh-LRM interface, which these notes do not repeat.
 
 Figures come from ``make handoff`` on the base revision (reports in
-``build/handoff/base/reports``) unless another run is named. The sign-off
-runs of both levels are recorded in the run record *Top second pass to
-routing and sign-off*.
+``build/handoff/base/reports``) unless another run is named. Where the ECO
+revision differs, its figure is given as well, from
+``build/handoff/eco/reports``. The sign-off runs of both levels and both
+revisions are recorded in the run record *Both revisions through sign-off*.
 
 
 Outline and pins
@@ -114,40 +115,62 @@ The specification allows 3% static drop per rail over the whole chip. The
 block's share is the top's drop plus, inside a slice, the slice's own drop
 on top of the top's drop at that slice. The table is from
 ``flow/handoff/ir_share.py`` (report ``ir_share.txt``) on the sign-off runs
-of both levels, at 0.7 V with the workload's power and the SRAMs at the
-specification's figures.
+of both levels of each revision, at 0.7 V with the workload's power and the
+SRAMs at the specification's figures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 15 15 15 15 15 15
+   :widths: 10 10 13 13 13 13 13 15
 
-   * - Net
+   * - Revision
+     - Net
      - Top, worst node
      - Top, at a slice
      - Slice, own
      - Inside a slice
      - Block
      - Left to the chip
-   * - ``VDD``
-     - 1.92%
-     - 1.55%
-     - 0.43%
-     - 1.98%
-     - 1.98%
-     - 1.02%
-   * - ``VSS``
+   * - base
+     - ``VDD``
+     - 1.91%
+     - 1.77%
+     - 0.48%
+     - 2.24%
+     - 2.24%
+     - 0.76%
+   * - base
+     - ``VSS``
      - 1.85%
-     - 1.34%
-     - 0.47%
-     - 1.81%
+     - 1.52%
+     - 0.48%
+     - 2.00%
+     - 2.00%
+     - 1.00%
+   * - ECO
+     - ``VDD``
+     - 1.91%
+     - 1.77%
+     - 0.48%
+     - 2.25%
+     - 2.25%
+     - 0.75%
+   * - ECO
+     - ``VSS``
      - 1.85%
-     - 1.15%
+     - 1.53%
+     - 0.52%
+     - 2.04%
+     - 2.04%
+     - 0.96%
 
-The top's worst node is at the west delay-line half. The slice figures add
-two separate analyses (the top draws each slice's current at one node, and
-the slice's own run feeds its pins at the ideal supply), so the drop inside
-a slice is an estimate. The chip must keep its own drop, up to the M9
-straps, below 1.02% on ``VDD`` and 1.15% on ``VSS``.
+The top's worst node is at the west delay-line half, but on both rails the
+block's worst drop is inside a slice, at slice 3 on ``VDD`` and slice 0 on
+``VSS``. The slice figures add two separate analyses (the top draws each
+slice's current at one node, and the slice's own run feeds its pins at the
+ideal supply), so the drop inside a slice is an estimate. The chip must keep
+its own drop, up to the M9 straps, below 0.76% on ``VDD`` and 1.00% on
+``VSS`` with the base revision, and below 0.75% and 0.96% with the ECO
+revision.
 
 
 Clocks
@@ -224,18 +247,26 @@ out.
      - 59.3
      - 60.4
 
+In the ECO revision each slice has two more clocked registers (30,616 in the
+four), and their latency moves by 0.4 ps at most, to 568.7, 622.6 and
+637.7 ps at SS and 341.5, 365.5 and 373.6 ps at FF. The top's own registers
+read the same in both revisions.
+
 The top's Liberty carries the same tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` on ``clk`` (513.0 and 622.0 ps at SS, 294.2 and
 372.2 ps at FF, at zero input slew), which the chip's tree builder can
-balance against. With the sign-off extraction in place of the hand-off SPEF,
-the flat clock-arrival check read a mean of 618.9 ps for the top's registers
-and 631.0 to 633.6 ps for each slice's at SS (run record *Top second pass
-to routing and sign-off*), so the hand-off SPEF puts the tree a few ps early
-(see `What was not checked`_).
+balance against. The ECO revision's Liberty has the same minimum and a
+maximum of 622.3 ps at SS and 372.4 ps at FF. With the sign-off extraction
+in place of the hand-off SPEF, the flat clock-arrival check read a mean of
+618.9 ps for the top's registers and 631.0 to 633.6 ps for each slice's at
+SS (631.1 to 633.8 ps in the ECO revision), in the flat checks of the run
+record *Both revisions through sign-off*. The hand-off SPEF therefore puts
+the tree a few ps early (see `What was not checked`_).
 
 The slice alone, from its own clock pin with a BUFx4 driver, has a latency of
 279.1, 329.8 and 342.0 ps (min, mean, max) at SS and 169.3, 193.2 and 201.2
-ps at FF (``clocks_lrm_slice_SS.txt`` and ``_FF.txt``).
+ps at FF (``clocks_lrm_slice_SS.txt`` and ``_FF.txt``). The ECO slice reads
+279.4, 330.0 and 342.3 ps at SS and 169.4, 193.4 and 201.3 ps at FF.
 
 
 Port timing
@@ -334,9 +365,10 @@ The design has full scan with 48 chains. In ``shift`` both ``scan_en`` and
 ``test_mode`` bypasses the reset synchronizers. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]``. The lengths below are traced through the
 hand-off netlists by ``flow/handoff/scan_chains.py`` (``scan_chains.txt``)
-and agree with the scan shift simulation of the signed-off netlists. Each
-scan flop passes its bit on from its inverting output, so a chain with an
-odd number of inversions returns its data inverted.
+and agree with the scan shift simulation of the signed-off netlists of each
+revision. The table gives the base revision. Each scan flop passes its bit
+on from its inverting output, so a chain with an odd number of inversions
+returns its data inverted.
 
 .. list-table::
    :header-rows: 1
@@ -378,6 +410,11 @@ The longest chain takes 955 shift cycles, 9.55 us at 100 MHz. Slice s is
 ``u_slice_s``: slices 0 and 1 are the west pair (south, north), slices 2 and
 3 the east pair.
 
+The ECO revision adds two wait-count flops to each slice, both in the slice's
+chain 2. Chains 8s+2 then hold 956 flops and are still not inverted, and
+every other chain is as above. That makes 37,960 scan flops, 7,638 in each
+slice, and the longest chain takes 956 shift cycles, 9.56 us at 100 MHz.
+
 
 Hand-off views
 --------------
@@ -389,9 +426,9 @@ or ``REVISION=eco`` builds one of them. The base revision is read from
 ``build/eco/slice/final`` and ``build/eco/top/final``, and any other pair of
 folders can be named with ``make handoff-views HANDOFF_SLICE=DIR
 HANDOFF_TOP=DIR HANDOFF_OUT=DIR``. The target never rebuilds a level. It
-takes the final folders as they stand and fails if a file is missing. For the
-base revision it ran in 68 s, one layout session at a time with four threads
-(``logs/times.txt``).
+takes the final folders as they stand and fails if a file is missing. Its
+last builds took 119 s for the base revision and 88 s for the ECO revision,
+one layout session at a time with four threads (``logs/times.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -443,8 +480,10 @@ Three checks run with every build and stop it when they fail.
   fresh session on the final netlist at SS and compares the worst setup and
   hold slack, overall and on the paths from inputs and to outputs, with those
   of the project's SDC in the same session, within 1 ps. All four delivered
-  files matched to the last digit, for example setup +4.188 ps and hold
-  +28.599 ps on the top in ``func`` (``sdc_check_lrm_top_func.txt``).
+  files of each revision matched to the last digit, for example setup
+  +4.188 ps on the top in ``func`` in both revisions, with hold +28.599 ps in
+  the base revision and +28.778 ps in the ECO revision
+  (``sdc_check_lrm_top_func.txt``).
   ``make handoff-sdc-check HANDOFF_CHECK_SDC=FILE HANDOFF_CHECK_LEVEL=top
   HANDOFF_CHECK_MODE=func`` checks any other file in the same way.
 * The pin-order check compares the revision's pin tables with the committed
@@ -461,9 +500,10 @@ Revisions
 ---------
 
 The block ships in two revisions with the same outline, pins, pin order,
-clock tree and supply. The base revision is the one these notes measure. The
-ECO revision changes how a bank arbiter orders the pending insert against
-probes, as the ECO revision section of the Neligh-LRM interface states.
+clock tree and supply. These notes measure the base revision and give the
+ECO revision's figures where they differ. The ECO revision changes how a
+bank arbiter orders the pending insert against probes, as the ECO revision
+section of the Neligh-LRM interface states.
 
 At the ports and registers the revisions differ only in behaviour. The
 register map, the reset values and every port's timing are the same. In the
@@ -474,12 +514,16 @@ counts an insert one cycle after its write. No register tells the revisions
 apart, so the chip team picks one by the views it integrates.
 
 In the layout only the slice differs. The ECO slice is the base slice with
-184 cells added or moved (the ECO report lists each one), and its
-abstract is byte-identical to the base's, so the top's floorplan, routing and
-clock tree are the same in both. Each revision has its own slice GDS, merged
-top GDS, netlists, Liberty and SPEF. ``make handoff REVISION=eco`` builds the
-ECO revision's views into ``build/handoff/eco`` once ``make eco`` has built
-its database.
+184 cells added or moved (92 added and 92 moved, besides 198 resized and 25
+removed, each listed in the ECO report), and its abstract is byte-identical
+to the base's, so the top's floorplan, routing and clock tree are the same in
+both. In the two manifests the slice GDS, the merged top GDS, the slice's
+netlists, SPEF and SDC and both levels' Liberty differ. The slice's SDC
+differs only in its reference pin, which is picked afresh on each netlist.
+The top's netlists, SPEF and SDC, both abstracts and the pin tables are
+byte-identical. Once ``make eco`` has built the ECO's databases, ``make
+handoff`` builds the ECO revision's views into ``build/handoff/eco`` beside
+the base's, and ``make handoff REVISION=eco`` builds them alone.
 
 
 Typical-only SRAM views
@@ -487,8 +531,8 @@ Typical-only SRAM views
 
 The kit gives each of the three SRAMs one Liberty file, at the typical corner
 (0.7 V, 25 C), and no SS or FF view. The same file therefore stands in at
-every corner, and the constraints derate its cells by 10% early and late, on
-top of the 5% on every cell and net.
+every corner, and the constraints derate its cells by 10% early and late in
+place of the 5% on every other cell and on every net.
 
 .. list-table::
    :header-rows: 1
@@ -534,14 +578,20 @@ What was not checked
   pins were chosen at SS, where sign-off picks them afresh at each corner.
 * The hand-off SPEF comes from the flow's extraction, which reads 5.0% more
   total capacitance on the top and 6.9% more on the slice than sign-off's
-  extraction of the same layout. With sign-off's parasitics the flat
-  clock-arrival check put the top's registers 2.7 ps and the slices' 9 to
-  11 ps later at SS than the figures above. Timing at TT was not checked.
+  extraction of the same layout, in both revisions. With sign-off's
+  parasitics the flat clock-arrival check put the top's registers 2.7 ps and
+  the slices' 9 to 11 ps later at SS than the figures above, in both
+  revisions. Timing at TT was not checked.
 * The drop inside a slice adds two separate analyses, and the chip's own
   drop up to the M9 straps was not analysed. Current density was not judged.
 * The hand-off did not run DRC or LVS. Sign-off ran them on the same GDS
-  files (their SHA-256 sums in its report match the manifest), with the
-  SRAMs as black boxes. The netlists with supply pins were not
-  compared with the GDS here.
+  files of both revisions (the SHA-256 sums in its reports match each
+  revision's manifest), with the SRAMs as black boxes. The netlists with
+  supply pins were not compared with the GDS here.
 * ASAP7 has no antenna rules, and the abstracts carry no antenna figures.
-* The ECO revision's views are not built yet.
+* The ECO revision's views are built by ``make handoff`` into
+  ``build/handoff/eco``, and the three hand-off checks ran on them and
+  passed. Its four delivered SDC files matched the project's SDC to the last
+  digit, the pin tables of both levels equal the committed ones, and the
+  drop report took the ECO's own sign-off runs. Everything this list leaves
+  unchecked for the base revision is unchecked for the ECO revision too.
