@@ -91,6 +91,9 @@ Own checks, base revision, on the outputs of these runs: utilization 55.64%,
 channels 11.952 um, SLVT 23.84% top and 4.29% block, scan through all 48
 chains, the four-state reset, flat timing (setup +3.3 ps at SS, hold +7.0 ps
 at FF in functional mode) and clock arrival (largest offset 14.8 ps) all
-pass. The same checks pass on the ECO revision: 48 chains (one chain of each slice is 956 flops long), flat timing +3.3 ps setup and +7.0 ps hold, clock arrival offset at most 14.9 ps._RECORD
+pass. The same checks pass on the ECO revision: all 48 chains (one chain
+of each slice is 956 flops long), flat timing at +3.3 ps of setup and
++7.0 ps of hold, and clock arrival with its largest offset at 14.9 ps.
 
-Not run: ``make signoff`` on a fresh clone for release 1.0.
+``make signoff`` on a fresh clone for release 1.0 was not part of these runs.
+It is recorded in the run record *Release 1.0 sign-off from a fresh clone*.
