@@ -127,7 +127,8 @@ slice-early: slice-place
 	$(call signoff_run,signoff/lrm_slice.toml,--early $(SLICE)/lrm_slice_placed.def --out $(SLICE)/early)
 
 # Continuous integration: the checks of every landing, a line each in
-# scripts/ci_steps.txt, closing with a count of passed and failed steps
+# scripts/ci_steps.txt in lanes that run side by side, closing with a count
+# of passed and failed steps
 .PHONY: ci
 ci:
 	scripts/ci_steps.sh scripts/ci_steps.txt
