@@ -203,6 +203,28 @@ area is standard cells without taps, in um2; utilization is the flow's.
      - 0
      - 43,445
      -
+   * - `release_1_0`_
+     - slice, ECO slice
+     - 915dab5
+     - sign-off from a fresh clone, OPEN
+     - +5.0, +13.8
+     - 0
+     - +15.9, +15.9
+     - 0
+     - 0
+     - 49,455, 49,522
+     - 55.64%, 55.65%
+   * - `release_1_0`_
+     - top, ECO top
+     - 915dab5
+     - sign-off from a fresh clone, OPEN
+     - +8.2, +8.2
+     - 0
+     - +7.1, +7.1
+     - 0
+     - 0
+     - 43,445
+     -
 
 .. _slice_first_synthesis: slice_first_synthesis.rst
 .. _top_second_route: top_second_route.rst
@@ -218,3 +240,4 @@ area is standard cells without taps, in um2; utilization is the flow's.
 .. _slice_bench: slice_bench.rst
 .. _eco_slice: eco_slice.rst
 .. _both_revisions_signoff: both_revisions_signoff.rst
+.. _release_1_0: release_1_0.rst

@@ -85,6 +85,12 @@ wait-count flop to its successor, which sits on another clock leaf, at
 -4.8 ps of hold at FF where the flow's own timing read +37.6 ps, so that hop
 now has a hold buffer (+28 ps in the flow).
 
+On the final ECO database the two views agree on that hop. Sign-off reads
++82.2 ps of hold at FF from ``u_master.pending_wait[1]`` to the scan input of
+``u_crossbar.exchange_fp[635]``, and a layout session that reads sign-off's
+FF parasitics reads +82.3 ps, with FF loaded alone or with SS beside it.
+Where the earlier gap of 42 ps came from, before the buffer, was not traced.
+
 Result
 ------
 

@@ -32,7 +32,9 @@ layout is the same in both.
 ## Targets and results
 
 The figures come from whole sign-off runs of all four configurations on
-commit 31f2f33, recorded in runs/both_revisions_signoff.rst.
+commit 31f2f33, recorded in runs/both_revisions_signoff.rst. The release run
+of `make signoff` on a fresh clone of commit 915dab5 rebuilt the same layouts
+(equal DEF checksums) and gave the same figures (runs/release_1_0.rst).
 No level gives SIGNOFF PASS: every check passes except the slice's
 die-area goal, which reads 54,584.02 um2 against a limit of 54,584 um2 (see
 Status), so both slices give SIGNOFF OPEN and both tops follow them as OPEN.
@@ -66,7 +68,9 @@ Own checks on the signed-off outputs, base revision: scan shift through all
 48 chains, the four-state reset, flat timing at SS and FF in both modes
 (setup +3.3 ps, hold +7.0 ps), clock arrival across the levels (offset at
 most 14.8 ps of 30), utilization, channels and the SLVT share all pass.
-The same checks pass on the ECO revision: 48 chains (one chain of each slice is 956 flops long), flat timing +3.3 ps setup and +7.0 ps hold, clock arrival offset at most 14.9 ps.
+The same checks pass on the ECO revision, where one chain of each slice is
+956 flops long, flat timing reads +3.3 ps of setup and +7.0 ps of hold, and
+the largest clock arrival offset is 14.9 ps.
 
 ### Thin margins
 
@@ -77,6 +81,21 @@ layout as it was, so they were left. What might raise them (more M7 straps
 over the spine, a larger driver before that pin, the exchange registers moved
 nearer the slices' pin edges) was not tried. The ECO slice's setup
 (+13.8 ps) is thin in the same way.
+
+## Release 1.0
+
+Release 1.0 is commit 915dab5, with both revisions. It is not signed off.
+`make signoff` on a fresh clone of that commit, with an empty HOME, rebuilt
+both levels and the ECO slice, ran the four sign-off configurations and the
+own checks of both revisions in 1 h 22 min, and exited with 0
+(runs/release_1_0.rst). Every configuration gave SIGNOFF OPEN. The only
+failing item is the slice's die-area goal (54,584.02 um2 against a limit of
+54,584 um2), listed in `signoff/pending`, and both tops are open through
+their slices. Every own check passed on both revisions. The release's
+documents are this README, the integration notes (doc/integration.rst) and
+the specification (doc/interface.rst). Its views are built with
+`make handoff` from the final databases of that commit. The commits after
+915dab5 change only the records, the documents and the CI runner.
 
 ## Status
 
@@ -101,13 +120,16 @@ Open:
   0.054 um sites. The outline may not change after freeze, so the item stands
   in `signoff/pending` and every level reads SIGNOFF OPEN. The limit
   misstates the frozen outline.
-- Release 1.0 is not marked: it needs `make signoff` on a fresh clone with
-  an empty HOME, after the item above is settled.
+- Because of that item, release 1.0 is not signed off. Sign-off's `lock`
+  check reads N/A on a fresh clone, which holds no locked originals to
+  compare with; it passed in the working checkout's runs of 31f2f33.
 
-CI: a dry run of `.ci/run` on a clean clone of commit 273448d with an empty
-HOME passed 24 of 24 steps in 43 min 42 s, beside sign-off runs on the same
-machine. The commits after it changed the ECO stage and the sign-off
-configurations, whose steps were run here one by one but not as a whole CI.
+CI: the landing of commit b50b796 passed CI in 2,072 s (34.5 min), with its
+steps one after another. Since commit 01b2f9c the benches run in a lane of
+their own beside the layout steps. A dry run of `.ci/run` on a
+clean clone of that commit with an empty HOME passed 25 of 25 steps in
+1,861 s (31.0 min). The layout lane set that time, and the ECO stage in it
+took 889 s.
 
 Known limits of the checks: the verify cache, the delay line and the index
 SRAMs have typical timing views only, so every path through them is an
@@ -125,8 +147,10 @@ detailed routing and fill with their route gates (a router violation or a
 negative slack that `signoff/pending` does not list fails), equivalence of
 each level's routed netlist with its RTL, the early sign-off runs and the
 own checks on the placed levels, and the ECO stage with its route gate,
-equivalence and bench at both levels. `make signoff` rebuilds both levels and
-the ECO from a clean checkout to GDS, runs the sign-off command on the four
+equivalence and bench at both levels. The benches run in one lane and the
+layout steps in another, side by side (`scripts/ci_steps.txt`).
+`make signoff` rebuilds both levels and the ECO from a clean checkout to GDS,
+runs the sign-off command on the four
 configurations (`signoff/lrm_slice.toml`, `lrm_top.toml`, `lrm_slice_eco.toml`,
 `lrm_top_eco.toml`) and then the own checks on the signed-off outputs of
 each revision. Other targets: `make slice-route`, `make slice-gds`,
