@@ -306,18 +306,25 @@ SIGNED_OFF_ECO := CHECK_SLICE_DB=$(BUILD)/eco/slice/final/lrm_slice.odb CHECK_TO
     CHECK_SLICE_OUT=$(BUILD)/signoff/lrm_slice-eco CHECK_TOP_OUT=$(BUILD)/signoff/lrm_top-eco FLAT_CLOCKS=propagated \
     CHECKS=$(BUILD)/checks/eco
 
+SIGNOFF_BARS ?=
+
 signoff:
 	$(MAKE) slice-gds slice-views
 	$(MAKE) top-gds
 	$(MAKE) eco
 	@status=0; \
-	$(call signoff_run,signoff/lrm_slice.toml,) || status=1; \
-	$(call signoff_run,signoff/lrm_top.toml,) || status=1; \
-	$(call signoff_run,signoff/lrm_slice_eco.toml,) || status=1; \
-	$(call signoff_run,signoff/lrm_top_eco.toml,) || status=1; \
+	$(call signoff_run,signoff/lrm_slice.toml,$(SIGNOFF_BARS)) || status=1; \
+	$(call signoff_run,signoff/lrm_top.toml,$(SIGNOFF_BARS)) || status=1; \
+	$(call signoff_run,signoff/lrm_slice_eco.toml,$(SIGNOFF_BARS)) || status=1; \
+	$(call signoff_run,signoff/lrm_top_eco.toml,$(SIGNOFF_BARS)) || status=1; \
 	$(MAKE) own-checks $(SIGNED_OFF) || status=1; \
 	$(MAKE) own-checks $(SIGNED_OFF_ECO) || status=1; \
 	exit $$status
+
+# The same runs under the release bars, where nothing may stand open
+.PHONY: release
+release:
+	$(MAKE) signoff SIGNOFF_BARS=--release
 
 # ECO revision sources
 # The ECO's RTL changes stand as patches in eco/, applied to a copy of rtl/ so
