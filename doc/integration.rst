@@ -100,16 +100,139 @@ to 439.839 um.
      - x = 6.160 um
      - x = 654.160 um
 
-Below M9 the block has M8 straps across the whole die, horizontal, 1.6 um
-wide at 21.6 um, joined to every M9 strap by via arrays. These M8 straps are
-not pins, and the chip's own M8 must stop at the outline. M7 straps join M8
-to the spine's M5 and M6 grid and to the slices' M6 supply pins (every
-3.6 um over the slices, 10.8 um over the spine). The chip must join every
-M9 strap of both nets along its length, from above through V9 (a bump or
-pad-layer grid) or with M9 straps of its own laid on the same centres and
-width. Feeding the straps only at their ends will not do, because the
-block's sign-off analysis held every M9 strap at the supply over its whole
-length, and the drops below assume it.
+Below M9 the grid is as follows. The table was read from the base revision's
+final DEFs (``build/top/final/lrm_top.def`` and
+``build/slice/final/lrm_slice.def``) by ``flow/handoff/straps.py``. The ECO
+revision's top DEF is identical, and its slice DEF gives the same figures.
+Pitches are between straps of one net, and a first centre is x for a vertical
+strap and y for a horizontal one, from the origin of the top or of the slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 10 9 9 14 15 15
+
+   * - Layer
+     - Where
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Straps (VDD, VSS)
+     - First centre, ``VDD`` (um)
+     - First centre, ``VSS`` (um)
+   * - M8
+     - whole die
+     - horizontal
+     - 1.6
+     - 21.6
+     - 20, 21
+     - 9.360
+     - 6.160
+   * - M8
+     - south edge
+     - horizontal
+     - 0.8
+     -
+     - 1, 0
+     - 3.236
+     -
+   * - M7
+     - each row of slices
+     - vertical
+     - 0.544
+     - 3.6
+     - 147, 148
+     - 6.624
+     - 5.600
+   * - M7
+     - spine
+     - vertical
+     - 0.544
+     - 10.8
+     - 11, 11
+     - 275.184
+     - 274.160
+   * - M6
+     - spine
+     - horizontal
+     - 0.288
+     - 5.4
+     - 81, 81
+     - 3.057
+     - 2.673
+   * - M5
+     - spine
+     - vertical
+     - 0.12
+     - 5.4
+     - 32, 33
+     - 272.652
+     - 272.460
+   * - M6
+     - slice (its pins)
+     - horizontal
+     - 0.288
+     - 5.4
+     - 38, 38
+     - 0.897
+     - 0.513
+   * - M5
+     - slice
+     - vertical
+     - 0.12
+     - 5.4
+     - 49, 49
+     - 1.572
+     - 1.380
+
+The M8 straps run from about x = 3.9 to 658.2 um. They are not pins, and the
+chip's own M8 must stop at the outline. ``VDD`` has no wide M8 strap at the
+north edge, where the next one would cross the outline, but it has a narrow
+one at the south edge, which is open from x = 275.456 to 382.912 um over the
+south pins. Fifty short ``VDD`` M7 straps, every 10.8 um over the slices,
+join it to the first wide strap. The other M7 straps over the slices run in
+two rows, one for each row of slices (y = 8.6 to 210.6 um and 227.3 to
+427.8 um), and the spine's M7 straps run the whole height. Some of the
+spine's M5 straps run in pieces, and ten short ones of each net stand 1.08 um
+apart between y = 36.5 and 70.0 um.
+
+The straps of one net are joined by a via array wherever they cross. Every
+M9 strap meets every wide M8 strap of its net, and the narrow ``VDD`` strap
+meets the 26 ``VDD`` M9 straps outside its opening.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 14 21 21
+
+   * - Vias
+     - Cuts per via
+     - Cut (nm)
+     - ``VDD``
+     - ``VSS``
+   * - M8 to M9
+     - 14 x 14, 7 x 14 on the narrow strap
+     - 40
+     - 620 and 26
+     - 651
+   * - M7 to M8
+     - 21 x 7, 10 x 7 on the narrow strap, 2 x 7 where the short straps
+       reach the first wide strap
+     - 32
+     - 3,032, 52 and 50
+     - 2,934
+   * - M6 to M7
+     - 4 x 7 (and 4 x 4 at the west edge)
+     - 32
+     - 12,063
+     - 12,063 and 76
+
+Of each net's M6 to M7 arrays, 891 join the spine's M6 straps, one at each
+crossing (81 x 11), and the rest land on the slices' M6 pins, one at every
+crossing of a pin with an M7 strap (38 x 73 or 38 x 74 on each slice). The
+chip must join every M9 strap of both nets along its length, from above
+through V9 (a bump or pad-layer grid) or with M9 straps of its own laid on the
+same centres and width. Feeding the straps only at their ends will not do,
+because the block's sign-off analysis held every M9 strap at the supply over
+its whole length, and the drops below assume it.
 
 The specification allows 3% static drop per rail over the whole chip. The
 block's share is the top's drop plus, inside a slice, the slice's own drop
@@ -338,8 +461,9 @@ synchronizer in its own clock, so the chip may drive them from any source.
 Each must be held low for at least four cycles of its clock. The constraints
 time both from their pins with 0 ps of input delay. Their asynchronous
 paths are bounded to two core periods for ``rst_n`` and one register-port
-period for ``reg_rst_n``, and ``rst_n`` forces ``in_ready`` and
-``rec_valid`` low within one core period of its pin.
+period for ``reg_rst_n``. ``rst_n`` forces ``in_ready`` and ``rec_valid``
+low within one core period of its pin, and ``reg_rst_n`` forces ``reg_ack``
+low within one register-port period.
 
 The resets may be released in either order. A start from power-up can run
 as follows.
@@ -355,6 +479,56 @@ as follows.
 
 What each reset does alone, in mid-traffic, is given in the Resets of one
 domain section of the Neligh-LRM interface.
+
+The forcing of ``in_ready``, ``rec_valid`` and ``reg_ack`` gives the only
+combinational arcs between ports in the Liberty views, one from each reset pin
+to each output that it forces. They are in the top's view, and the slice's
+view has none. The delays below are for the assertion (output falling), from
+the least entry of the early tables (no input slew and the lightest load) to
+the largest entry of the late tables (about 320 ps of input slew and 92 fF of
+load).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 20 34
+
+   * - Arc
+     - SS (ps)
+     - FF (ps)
+     - Bound in the block
+   * - ``rst_n`` to ``in_ready``
+     - 194.9 to 428.8
+     - 102.9 to 241.6
+     - one ``clk`` period (714 ps)
+   * - ``rst_n`` to ``rec_valid``
+     - 153.7 to 391.0
+     - 82.9 to 225.8
+     - one ``clk`` period (714 ps)
+   * - ``reg_rst_n`` to ``reg_ack``
+     - 139.1 to 418.8
+     - 71.0 to 220.5
+     - one ``reg_clk`` period (10 ns)
+
+The arcs are positive unate. Their rising delays (up to 458 ps at SS) carry
+no event, because each output's register is still in reset when its reset
+pin rises. The views of both revisions give the same delays. They were read
+by ``flow/handoff/liberty_arcs.py`` from the current views, whose parasitics
+are the flow's extraction (the hand-off SPEF), and change when the views are
+rebuilt.
+
+The chip must time these arcs as reset paths, outside the stream and
+register-port budgets, which count from the clock. When the chip asserts a
+reset asynchronously, ``in_ready``, ``rec_valid`` and ``reg_ack`` fall at no
+fixed point in the cycle of the neighbour that samples them, so the first edge
+after the assertion may see either value. The staging buffer, the dedup-table
+block and the host's register block must therefore be reset by the same
+assertion, or must ignore the port once it is asserted. The chip then bounds
+each path from its reset driver through the arc to the neighbour's registers
+in the way the block does, to one ``clk`` period for ``rst_n`` and one
+``reg_clk`` period for ``reg_rst_n``, with ``-ignore_clock_latency`` and no
+hold check. Where the chip asserts a reset from a register in the neighbour's
+own clock, the arc is an ordinary clocked path, and its late delay counts into
+that path's setup check.
 
 
 Scan
@@ -562,11 +736,13 @@ place of the 5% on every other cell and on every net.
 Every slack at SS or FF on a path into or out of an SRAM is an estimate,
 among them sign-off's worst hold on the top (+7.1 ps at FF, cache write data
 into bank 4). The SRAMs' power in the drop analyses is the specification's
-fixed figure per macro (3, 5 and 1.5 mW), not a model's. The boundary arcs of
-both Liberty views start or end at registers, so the SRAM views do not enter
-them directly. The kit also ships no layout of these SRAMs. They are empty
-cells in both GDS files, sign-off treats them as black boxes, and the chip
-must merge their layouts.
+fixed figure per macro (3, 5 and 1.5 mW), not a model's. Every boundary arc of
+both Liberty views starts or ends at a register, except the three
+combinational arcs of the top's view from the reset pins (see `Resets`_),
+which pass through gates and buffers only. The SRAM views therefore do not
+enter the boundary arcs directly. The kit also ships no layout of these SRAMs.
+They are empty cells in both GDS files, sign-off treats them as black boxes,
+and the chip must merge their layouts.
 
 
 What was not checked
