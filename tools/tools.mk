@@ -5,6 +5,7 @@ PNR ?= laypnr
 SIM ?= poppy
 EQUIV ?= eqcheck
 SIGNOFF ?= signoff
+STA ?= openroad
 
 SYNTH_THREADS ?= 8
 PNR_THREADS ?= 8
@@ -18,6 +19,10 @@ synth_run = $(SYNTH) $(1) $(2)
 
 # $(call pnr_run,SCRIPT): one layout stage, which exits at the end of its script
 pnr_run = $(PNR) -threads $(PNR_THREADS) -no_splash -exit $(1)
+
+# $(call sta_run,SCRIPT): a timing session in the timer that sign-off runs,
+# with the layout steps' thread count
+sta_run = $(STA) -threads $(PNR_THREADS) -no_splash -no_init -exit $(1)
 
 # $(call sim_run,FILELIST,TOP,SEED)
 sim_run = $(SIM) sim -f $(1) --top $(2) --seed $(3)
