@@ -10,8 +10,10 @@ HANDOFF_TOP_eco ?= build/eco/top/final
 HANDOFF_ECO_READY := $(and $(wildcard $(HANDOFF_SLICE_eco)/lrm_slice.odb),$(wildcard $(HANDOFF_TOP_eco)/lrm_top.odb))
 REVISION ?= base $(if $(HANDOFF_ECO_READY),eco)
 
-# Sign-off runs whose drop analyses give the chip's share of the drop. Each
-# run must be of the revision's layout. The ECO's are named once they exist.
+# Sign-off runs of each level, whose parasitics the timing views carry, whose
+# worst slack the SDC check compares with, and whose drop analyses give the
+# chip's share of the drop. Each run must be finished and of the revision's
+# layout.
 HANDOFF_SIGNOFF_TOP_base ?= build/signoff/lrm_top
 HANDOFF_SIGNOFF_SLICE_base ?= build/signoff/lrm_slice
 HANDOFF_SIGNOFF_TOP_eco ?= build/signoff/lrm_top-eco
@@ -45,9 +47,12 @@ HANDOFF_VIEWS := $(HANDOFF_OUT)/gds/lrm_slice.gds $(HANDOFF_OUT)/gds/lrm_top.gds
     $(foreach level,$(HANDOFF_LEVELS),\
         $(HANDOFF_OUT)/netlist/lrm_$(level).v $(HANDOFF_OUT)/netlist/lrm_$(level)_power.v $(HANDOFF_OUT)/lef/lrm_$(level).lef \
         $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/lib/lrm_$(level)_$(corner).lib $(HANDOFF_OUT)/spef/lrm_$(level)_$(corner).spef) \
-        $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_OUT)/sdc/lrm_$(level)_$(mode).sdc $(HANDOFF_OUT)/reports/sdc_check_lrm_$(level)_$(mode).txt) \
+        $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_OUT)/sdc/lrm_$(level)_$(mode).sdc \
+            $(foreach corner,SS FF,$(HANDOFF_OUT)/reports/sdc_check_lrm_$(level)_$(mode)_$(corner).txt)) \
         $(foreach corner,SS FF,$(HANDOFF_OUT)/reports/clocks_lrm_$(level)_$(corner).txt) \
         $(HANDOFF_OUT)/pins/lrm_$(level).csv $(HANDOFF_OUT)/pins/lrm_$(level).rst $(HANDOFF_OUT)/reports/pin_order_doc_lrm_$(level).txt) \
+    $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_OUT)/reports/straps_lrm_$(level).txt \
+        $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/reports/liberty_arcs_lrm_$(level)_$(corner).txt)) \
     $(HANDOFF_OUT)/reports/scan_chains.txt \
     $(if $(HANDOFF_SIGNOFF_TOP),$(HANDOFF_OUT)/reports/ir_share.txt)
 
@@ -87,14 +92,35 @@ endef
 
 # Records and references stay, so that make does not take them for
 # intermediate files
-.SECONDARY: $(addprefix $(HANDOFF_INPUT)/,$(foreach level,$(HANDOFF_LEVELS),lrm_$(level).odb lrm_$(level).def lrm_$(level).gds)) \
-    $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_OUT)/work/lrm_$(level)_$(mode)_reference.txt))
+HANDOFF_SIGNOFF_FILES := report.json layout/final.def $(foreach corner,$(HANDOFF_CORNERS),parasitics/$(corner).spef)
+.SECONDARY: $(addprefix $(HANDOFF_INPUT)/,$(foreach level,$(HANDOFF_LEVELS),lrm_$(level).odb lrm_$(level).def lrm_$(level).gds \
+        $(addprefix signoff_$(level)/,$(HANDOFF_SIGNOFF_FILES)))) \
+    $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_OUT)/work/signoff_lrm_$(level).txt \
+        $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_OUT)/work/lrm_$(level)_$(mode)_reference.txt))
 
 $(HANDOFF_INPUT)/lrm_slice.%: handoff-always
 	$(call handoff_input,$(HANDOFF_SLICE)/lrm_slice.$*)
 
 $(HANDOFF_INPUT)/lrm_top.%: handoff-always
 	$(call handoff_input,$(HANDOFF_TOP)/lrm_top.$*)
+
+$(HANDOFF_INPUT)/signoff_slice/%: handoff-always
+	$(call handoff_input,$(HANDOFF_SIGNOFF_SLICE)/$*)
+
+$(HANDOFF_INPUT)/signoff_top/%: handoff-always
+	$(call handoff_input,$(HANDOFF_SIGNOFF_TOP)/$*)
+
+# Sign-off runs
+# Each is refused unless it is finished and of the revision's DEF. The record
+# holds the DEF's checksum and the run's worst slack.
+HANDOFF_SIGNOFF_slice = $(HANDOFF_SIGNOFF_SLICE)
+HANDOFF_SIGNOFF_top = $(HANDOFF_SIGNOFF_TOP)
+HANDOFF_LAYOUT_slice = $(HANDOFF_SLICE)
+HANDOFF_LAYOUT_top = $(HANDOFF_TOP)
+
+$(HANDOFF_OUT)/work/signoff_lrm_%.txt: $(addprefix $(HANDOFF_INPUT)/signoff_%/,$(HANDOFF_SIGNOFF_FILES)) $(HANDOFF_INPUT)/lrm_%.def \
+        flow/handoff/signoff_run.py
+	$(call handoff_step,signoff_run_$*,$@,python3 flow/handoff/signoff_run.py $(HANDOFF_SIGNOFF_$*) $(HANDOFF_LAYOUT_$*)/lrm_$*.def lrm_$* $@)
 
 # GDS, the top's merged with the slice's, as the flows streamed them
 $(HANDOFF_OUT)/gds/lrm_slice.gds: $(HANDOFF_INPUT)/lrm_slice.gds
@@ -114,44 +140,77 @@ $(HANDOFF_OUT)/netlist/lrm_top.v $(HANDOFF_OUT)/netlist/lrm_top_power.v $(HANDOF
 	$(call handoff_step,layout_views_top,$(HANDOFF_OUT)/netlist/lrm_top.v $(HANDOFF_OUT)/netlist/lrm_top_power.v $(HANDOFF_OUT)/lef/lrm_top.lef,\
 	    HANDOFF_LEVEL=top HANDOFF_DB=$(HANDOFF_TOP)/lrm_top.odb HANDOFF_OUT=$(HANDOFF_OUT) $(call pnr_run,flow/handoff/layout_views.tcl))
 
-# Liberty and SPEF, a session a level and corner. The top's Liberty is
-# written with the slice's view of the same corner.
+# Liberty and SPEF, a session a level and corner, on the parasitics of the
+# level's sign-off run. The top's Liberty is written with the slice's view of
+# the same corner.
 $(HANDOFF_OUT)/lib/lrm_slice_%.lib $(HANDOFF_OUT)/spef/lrm_slice_%.spef &: \
-        $(HANDOFF_INPUT)/lrm_slice.odb flow/handoff/timing_views.tcl $(HANDOFF_TCL) $(HANDOFF_SDC_slice)
+        $(HANDOFF_INPUT)/lrm_slice.odb $(HANDOFF_OUT)/work/signoff_lrm_slice.txt $(HANDOFF_INPUT)/signoff_slice/parasitics/%.spef \
+        flow/handoff/timing_views.tcl $(HANDOFF_TCL) $(HANDOFF_SDC_slice)
 	$(call handoff_step,timing_views_slice_$*,$(HANDOFF_OUT)/lib/lrm_slice_$*.lib $(HANDOFF_OUT)/spef/lrm_slice_$*.spef,\
-	    HANDOFF_LEVEL=slice HANDOFF_DB=$(HANDOFF_SLICE)/lrm_slice.odb HANDOFF_OUT=$(HANDOFF_OUT) CORNER=$* $(call pnr_run,flow/handoff/timing_views.tcl))
+	    HANDOFF_LEVEL=slice HANDOFF_DB=$(HANDOFF_SLICE)/lrm_slice.odb HANDOFF_OUT=$(HANDOFF_OUT) CORNER=$* \
+	    HANDOFF_PARASITICS=$(HANDOFF_SIGNOFF_SLICE)/parasitics/$*.spef HANDOFF_SIGNOFF_RECORD=$(HANDOFF_OUT)/work/signoff_lrm_slice.txt \
+	    $(call pnr_run,flow/handoff/timing_views.tcl))
 
 $(HANDOFF_OUT)/lib/lrm_top_%.lib $(HANDOFF_OUT)/spef/lrm_top_%.spef &: \
-        $(HANDOFF_INPUT)/lrm_top.odb $(HANDOFF_OUT)/lib/lrm_slice_%.lib flow/handoff/timing_views.tcl $(HANDOFF_TCL) $(HANDOFF_SDC_top)
+        $(HANDOFF_INPUT)/lrm_top.odb $(HANDOFF_OUT)/work/signoff_lrm_top.txt $(HANDOFF_INPUT)/signoff_top/parasitics/%.spef \
+        $(HANDOFF_OUT)/lib/lrm_slice_%.lib flow/handoff/timing_views.tcl $(HANDOFF_TCL) $(HANDOFF_SDC_top)
 	$(call handoff_step,timing_views_top_$*,$(HANDOFF_OUT)/lib/lrm_top_$*.lib $(HANDOFF_OUT)/spef/lrm_top_$*.spef,\
-	    HANDOFF_LEVEL=top HANDOFF_DB=$(HANDOFF_TOP)/lrm_top.odb HANDOFF_OUT=$(HANDOFF_OUT) CORNER=$* $(call pnr_run,flow/handoff/timing_views.tcl))
+	    HANDOFF_LEVEL=top HANDOFF_DB=$(HANDOFF_TOP)/lrm_top.odb HANDOFF_OUT=$(HANDOFF_OUT) CORNER=$* \
+	    HANDOFF_PARASITICS=$(HANDOFF_SIGNOFF_TOP)/parasitics/$*.spef HANDOFF_SIGNOFF_RECORD=$(HANDOFF_OUT)/work/signoff_lrm_top.txt \
+	    $(call pnr_run,flow/handoff/timing_views.tcl))
+
+# Combinational arcs between ports in each Liberty view, and the supply
+# straps of each final DEF, for the integration notes
+$(HANDOFF_OUT)/reports/liberty_arcs_lrm_%.txt: $(HANDOFF_OUT)/lib/lrm_%.lib flow/handoff/liberty_arcs.py
+	$(call handoff_step,liberty_arcs_$*,$@,python3 flow/handoff/liberty_arcs.py $< $@)
+
+$(HANDOFF_OUT)/reports/straps_lrm_top.txt: $(HANDOFF_INPUT)/lrm_top.def flow/handoff/straps.py
+	$(call handoff_step,straps_top,$@,python3 flow/handoff/straps.py $(HANDOFF_TOP)/lrm_top.def $@)
+
+$(HANDOFF_OUT)/reports/straps_lrm_slice.txt: $(HANDOFF_INPUT)/lrm_slice.def flow/handoff/straps.py
+	$(call handoff_step,straps_slice,$@,python3 flow/handoff/straps.py $(HANDOFF_SLICE)/lrm_slice.def $@ --layers M5,M6)
 
 # Delivered SDC, a session a level and mode on the final netlist at SS, and
-# its check in a fresh session
-HANDOFF_NETLIST_slice = $(HANDOFF_OUT)/netlist/lrm_slice.v $(HANDOFF_OUT)/spef/lrm_slice_SS.spef
-HANDOFF_NETLIST_top = $(HANDOFF_OUT)/netlist/lrm_top.v $(HANDOFF_OUT)/spef/lrm_top_SS.spef $(HANDOFF_OUT)/lib/lrm_slice_SS.lib $(HANDOFF_OUT)/lef/lrm_slice.lef
-HANDOFF_SESSION := flow/handoff/netlist_session.tcl $(HANDOFF_TCL)
+# its check in a fresh session at SS and at FF. These sessions run in the
+# timer that sign-off runs, because the layout tool's timer reads some arcs
+# and the mean clock arrival differently, and the check must tell the views
+# apart from the timers.
+HANDOFF_NETLIST_slice = $(HANDOFF_OUT)/netlist/lrm_slice.v $(HANDOFF_OUT)/spef/lrm_slice_$(1).spef
+HANDOFF_NETLIST_top = $(HANDOFF_OUT)/netlist/lrm_top.v $(HANDOFF_OUT)/spef/lrm_top_$(1).spef $(HANDOFF_OUT)/lib/lrm_slice_$(1).lib \
+    $(HANDOFF_OUT)/lef/lrm_slice.lef
+HANDOFF_SESSION := flow/handoff/netlist_session.tcl $(HANDOFF_TCL) $(HANDOFF_OUT)/work/seq/views.txt
+
+$(HANDOFF_OUT)/work/seq/views.txt: flow/common/seq_views.sh
+	$(call handoff_step,seq_views,$@,flow/common/seq_views.sh $(HANDOFF_OUT)/work/seq > $@)
 
 define handoff_sdc_rules
 $(HANDOFF_OUT)/sdc/lrm_$(1)_%.sdc $(HANDOFF_OUT)/work/lrm_$(1)_%_reference.txt &: \
-        $(HANDOFF_NETLIST_$(1)) $(HANDOFF_SDC_$(1)) flow/handoff/sdc.tcl $(HANDOFF_SESSION)
+        $(call HANDOFF_NETLIST_$(1),SS) $(HANDOFF_SDC_$(1)) flow/handoff/sdc.tcl $(HANDOFF_SESSION)
 	$$(call handoff_step,sdc_$(1)_$$*,$(HANDOFF_OUT)/sdc/lrm_$(1)_$$*.sdc $(HANDOFF_OUT)/work/lrm_$(1)_$$*_reference.txt,\
-	    HANDOFF_LEVEL=$(1) HANDOFF_OUT=$(HANDOFF_OUT) MODE=$$* $$(call pnr_run,flow/handoff/sdc.tcl))
-
-$(HANDOFF_OUT)/reports/sdc_check_lrm_$(1)_%.txt: $(HANDOFF_OUT)/sdc/lrm_$(1)_%.sdc $(HANDOFF_OUT)/work/lrm_$(1)_%_reference.txt flow/handoff/sdc_check.tcl \
-        $(HANDOFF_NETLIST_$(1)) $(HANDOFF_SESSION)
-	$$(call handoff_step,sdc_check_$(1)_$$*,$$@,HANDOFF_LEVEL=$(1) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_SDC=$$< \
-	    HANDOFF_REFERENCE=$(HANDOFF_OUT)/work/lrm_$(1)_$$*_reference.txt HANDOFF_REPORT=$$@ $$(call pnr_run,flow/handoff/sdc_check.tcl))
+	    HANDOFF_LEVEL=$(1) HANDOFF_OUT=$(HANDOFF_OUT) MODE=$$* $$(call sta_run,flow/handoff/sdc.tcl))
 endef
-$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_sdc_rules,$(level))))
 
-# Check of any SDC against a mode's reference, for a file given by hand:
-#   make handoff-sdc-check HANDOFF_CHECK_SDC=FILE HANDOFF_CHECK_LEVEL=top HANDOFF_CHECK_MODE=func
+define handoff_sdc_check_rule
+$(HANDOFF_OUT)/reports/sdc_check_lrm_$(1)_$(2)_$(3).txt: $(HANDOFF_OUT)/sdc/lrm_$(1)_$(2).sdc $(HANDOFF_OUT)/work/lrm_$(1)_$(2)_reference.txt \
+        $(HANDOFF_OUT)/work/signoff_lrm_$(1).txt flow/handoff/sdc_check.tcl $(call HANDOFF_NETLIST_$(1),$(3)) $(HANDOFF_SESSION)
+	$$(call handoff_step,sdc_check_$(1)_$(2)_$(3),$$@,HANDOFF_LEVEL=$(1) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_SDC=$$< MODE=$(2) CORNER=$(3) \
+	    HANDOFF_REFERENCE=$(HANDOFF_OUT)/work/lrm_$(1)_$(2)_reference.txt HANDOFF_SIGNOFF_RECORD=$(HANDOFF_OUT)/work/signoff_lrm_$(1).txt \
+	    HANDOFF_REPORT=$$@ $$(call sta_run,flow/handoff/sdc_check.tcl))
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_sdc_rules,$(level))) \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF,$(eval $(call handoff_sdc_check_rule,$(level),$(mode),$(corner))))))
+
+# Check of any SDC against a mode's reference and sign-off's figures, for a
+# file given by hand:
+#   make handoff-sdc-check HANDOFF_CHECK_SDC=FILE HANDOFF_CHECK_LEVEL=top HANDOFF_CHECK_MODE=func HANDOFF_CHECK_CORNER=SS
+HANDOFF_CHECK_CORNER ?= SS
 .PHONY: handoff-sdc-check
 handoff-sdc-check: PNR_THREADS = 4
-handoff-sdc-check: $(HANDOFF_OUT)/work/lrm_$(HANDOFF_CHECK_LEVEL)_$(HANDOFF_CHECK_MODE)_reference.txt
+handoff-sdc-check: $(HANDOFF_OUT)/work/lrm_$(HANDOFF_CHECK_LEVEL)_$(HANDOFF_CHECK_MODE)_reference.txt \
+        $(HANDOFF_OUT)/work/signoff_lrm_$(HANDOFF_CHECK_LEVEL).txt
 	HANDOFF_LEVEL=$(HANDOFF_CHECK_LEVEL) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_SDC=$(HANDOFF_CHECK_SDC) HANDOFF_REFERENCE=$< \
-	    HANDOFF_REPORT=$(HANDOFF_OUT)/work/sdc_check_by_hand.txt $(call pnr_run,flow/handoff/sdc_check.tcl)
+	    MODE=$(HANDOFF_CHECK_MODE) CORNER=$(HANDOFF_CHECK_CORNER) HANDOFF_SIGNOFF_RECORD=$(word 2,$^) \
+	    HANDOFF_REPORT=$(HANDOFF_OUT)/work/sdc_check_by_hand.txt $(call sta_run,flow/handoff/sdc_check.tcl)
 
 # Clock latency at SS and FF, the top's with its slices read flat
 $(HANDOFF_OUT)/reports/clocks_lrm_slice_%.txt: $(HANDOFF_OUT)/netlist/lrm_slice.v $(HANDOFF_OUT)/spef/lrm_slice_%.spef $(HANDOFF_OUT)/sdc/lrm_slice_func.sdc \
@@ -200,5 +259,6 @@ $(HANDOFF_OUT)/reports/ir_share.txt: $(HANDOFF_IR_RUNS) $(HANDOFF_INPUT)/lrm_top
 $(HANDOFF_OUT)/MANIFEST.txt: $(HANDOFF_VIEWS)
 	$(call handoff_step,manifest,$@,\
 	    { echo "# generated by flow/handoff/handoff.mk from $(HANDOFF_SLICE) and $(HANDOFF_TOP)"; \
+	      echo "# parasitics and slack figures from the sign-off runs in $(HANDOFF_SIGNOFF_SLICE) and $(HANDOFF_SIGNOFF_TOP)"; \
 	      cd $(HANDOFF_OUT) && find gds netlist lef lib spef sdc pins reports -type f | sort | xargs sha256sum; } > $@)
 	@cat $(HANDOFF_OUT)/logs/times.txt

@@ -12,13 +12,16 @@ set design lrm_$level
 # which serve every corner.
 # With flat set, the top reads the slice's SRAM in place of the slice's view,
 # for a netlist that holds the slice's own.
+# Sessions that set seq_dir read the sequential views from there.
+set seq_dir $lib_dir
+
 proc read_corner {corner {flat 0}} {
-    global lib_dir handoff level
+    global lib_dir seq_dir handoff level
     foreach flavor {LVT RVT SLVT} {
         read_liberty $lib_dir/asap7sc7p5t_AO_${flavor}_${corner}_nldm_211120.lib.gz
         read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavor}_${corner}_nldm_220122.lib.gz
         read_liberty $lib_dir/asap7sc7p5t_OA_${flavor}_${corner}_nldm_211120.lib.gz
-        read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib
+        read_liberty $seq_dir/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib
         read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${flavor}_${corner}_nldm_211120.lib.gz
     }
     if {$level eq "slice"} {
@@ -62,6 +65,32 @@ proc add_header {file line} {
     close $input
     close $output
     file delete $whole
+}
+
+# Parasitics that did not land
+# Unloaded outputs (the full adders' spare carries, unused port bits) and tie
+# cells need none. Any other driver without parasitics means a file that does
+# not fit the netlist, so the session stops.
+proc require_parasitics {file} {
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    set missing {}
+    foreach line [split $annotation \n] {
+        if {![string match " *" $line]} continue
+        set name [string trim $line]
+        set driver [get_pins -quiet $name]
+        if {[llength $driver]} {
+            if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} continue
+            set net [get_nets -quiet -of_objects $driver]
+        } else {
+            set net [get_nets -quiet $name]
+        }
+        if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+            lappend missing $name
+        }
+    }
+    if {[llength $missing]} {
+        error "[llength $missing] loaded drivers have no parasitics in $file, first [lindex $missing 0]"
+    }
 }
 
 # Worst slack of the session, overall and on the paths of the ports
