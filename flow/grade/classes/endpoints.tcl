@@ -87,7 +87,7 @@ close $worst_table
 
 # Full worst paths of both checks
 foreach side {max min} check {setup hold} {
-    report_checks -path_delay $side -group_path_count 3 -format full_clock_expanded \
+    report_checks -path_delay $side -group_path_count 3 -sort_by_slack -format full_clock_expanded \
         -fields {slew cap input_pins fanout} -digits 1 -no_line_splits > $out/$check.rpt
 }
 
