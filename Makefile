@@ -346,5 +346,8 @@ eco-rtl: $(ECO_RTL_STAMP)
 # ECO revision's layout
 include flow/eco/eco.mk
 
+# Timing classes of the 1.5 GHz grade on the released layouts
+include flow/grade/classes.mk
+
 # Hand-off views
 -include flow/handoff/handoff.mk

@@ -35,8 +35,8 @@ $(GRADE_CLASSES)/sdc/%/stamp: $(wildcard constraints/*.sdc) $(GRADE_DIR)/grade_s
 	tclsh $(GRADE_DIR)/grade_sdc.tcl $(@D) $*
 	@touch $@
 
-$(GRADE_CLASSES)/seq/stamp: $(GRADE_DIR)/seq_views.sh
-	bash $(GRADE_DIR)/seq_views.sh $(@D)
+$(GRADE_CLASSES)/seq/stamp: flow/common/seq_views.sh
+	bash flow/common/seq_views.sh $(@D)
 	@touch $@
 
 # $(call grade_session,FOLDER,PERIOD,TIMER,LEVEL,MODE,CORNER,EXTRA_SDC,HOLD_KEEP):
