@@ -9,20 +9,28 @@ the south edge, its register port and test ports on the north edge, supply
 straps on M9 and two clocks. The behaviour at the ports is specified in the
 Neligh-LRM interface, which these notes do not repeat.
 
-Figures come from ``make handoff`` on the base revision (reports in
-``build/handoff/base/reports``) unless another run is named. Where the ECO
-revision differs, its figure is given as well, from
-``build/handoff/eco/reports``. The sign-off runs of both levels and both
-revisions are recorded in the run record *Both revisions through sign-off*.
+Every figure below comes from the release run of release 1.0 or from the
+hand-off views built from it. The release run is ``make release`` on a fresh
+clone of commit 1f7b186 with an empty HOME and an empty build folder, made on
+2026-12-23. Its sign-off runs are ``build/signoff/lrm_slice`` and
+``build/signoff/lrm_top`` for the base revision and
+``build/signoff/lrm_slice-eco`` and ``build/signoff/lrm_top-eco`` for the ECO
+revision, and all four gave SIGNOFF PASS. ``make handoff``, with the hand-off
+scripts of commit fa1bade, then built each revision's views from that run's
+final databases and sign-off runs, into ``build/handoff/base`` and
+``build/handoff/eco``. A report named below is in the ``reports`` folder of
+the revision's views, and a figure is the base revision's unless the ECO
+revision is named.
 
 
 Outline and pins
 ----------------
 
 The outline is 663.0 x 442.0 um. The four slices sit in its corners, each
-266.004 x 205.2 um, and the spine between them holds the top's logic and
-SRAMs. The west slices are placed mirrored, so that every slice's pin edge
-faces the spine.
+266.004 x 205.2 um, and the spine between them holds the top's logic and SRAMs
+(die sizes of the final DEFs in ``straps_lrm_top.txt`` and
+``straps_lrm_slice.txt``). The west slices are placed mirrored, so that every
+slice's pin edge faces the spine.
 
 .. list-table::
    :header-rows: 1
@@ -46,6 +54,9 @@ faces the spine.
      - 0
      -
      -
+
+Pin counts and positions are those of the delivered pin table
+``pins/lrm_top.csv``, written from the top's final DEF.
 
 The stream pins follow the bit order of the abutting blocks. From west to
 east along the south edge they are ``in_data[0]`` to ``in_data[127]``,
@@ -75,7 +86,9 @@ Supply
 
 The supply pins are the M9 straps of the top's grid. Each net has 31
 vertical straps, 1.6 um wide at a pitch of 21.6 um, which run from y = 2.151
-to 439.839 um.
+to 439.839 um. These figures and the grid below are read from the final DEFs
+by ``flow/handoff/straps.py`` (``straps_lrm_top.txt`` and
+``straps_lrm_slice.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -100,12 +113,12 @@ to 439.839 um.
      - x = 6.160 um
      - x = 654.160 um
 
-Below M9 the grid is as follows. The table was read from the base revision's
-final DEFs (``build/top/final/lrm_top.def`` and
-``build/slice/final/lrm_slice.def``) by ``flow/handoff/straps.py``. The ECO
-revision's top DEF is identical, and its slice DEF gives the same figures.
-Pitches are between straps of one net, and a first centre is x for a vertical
-strap and y for a horizontal one, from the origin of the top or of the slice.
+Below M9 the grid is as follows. Pitches are between straps of one net, and
+a first centre is x for a vertical strap and y for a horizontal one, from the
+origin of the top or of the slice. The slice's report lists its M5 straps
+only, so its M6 row was read from the same DEF by the same script with
+``--layers M5,M6``. The ECO revision's top DEF is byte-identical to the
+base's, and its slice DEF gives the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -187,17 +200,21 @@ strap and y for a horizontal one, from the origin of the top or of the slice.
 The M8 straps run from about x = 3.9 to 658.2 um. They are not pins, and the
 chip's own M8 must stop at the outline. ``VDD`` has no wide M8 strap at the
 north edge, where the next one would cross the outline, but it has a narrow
-one at the south edge, which is open from x = 275.456 to 382.912 um over the
-south pins. Fifty short ``VDD`` M7 straps, every 10.8 um over the slices,
-join it to the first wide strap. The other M7 straps over the slices run in
-two rows, one for each row of slices (y = 8.6 to 210.6 um and 227.3 to
-427.8 um), and the spine's M7 straps run the whole height. Some of the
-spine's M5 straps run in pieces, and ten short ones of each net stand 1.08 um
-apart between y = 36.5 and 70.0 um.
+one at the south edge (y = 3.236 um), which is open from x = 275.456 to
+382.912 um over the south pins. Fifty short ``VDD`` M7 straps, every 10.8 um
+over the slices, join it to the first wide strap. The other M7 straps over
+the slices run in two rows, one for each row of slices (y = 8.6 to 210.6 um
+and 227.3 to 427.8 um), and the spine's M7 straps run the whole height. One
+more M7 strap of each net runs in two pieces along the east side of the spine
+(x = 391.824 um for ``VDD`` and 390.800 um for ``VSS``), and ``VSS`` has one
+at the west edge (x = 4.160 um) over the whole height. Some of the spine's M5
+straps run in pieces, and ten short ones of each net stand between y = 36.5
+and 70.0 um in two groups of five, 1.08 um apart within a group.
 
 The straps of one net are joined by a via array wherever they cross. Every
-M9 strap meets every wide M8 strap of its net, and the narrow ``VDD`` strap
-meets the 26 ``VDD`` M9 straps outside its opening.
+M9 strap meets every wide M8 strap of its net (31 x 20 arrays on ``VDD``,
+31 x 21 on ``VSS``), and the narrow ``VDD`` strap meets the 26 ``VDD`` M9
+straps outside its opening.
 
 .. list-table::
    :header-rows: 1
@@ -237,9 +254,9 @@ its whole length, and the drops below assume it.
 The specification allows 3% static drop per rail over the whole chip. The
 block's share is the top's drop plus, inside a slice, the slice's own drop
 on top of the top's drop at that slice. The table is from
-``flow/handoff/ir_share.py`` (report ``ir_share.txt``) on the sign-off runs
-of both levels of each revision, at 0.7 V with the workload's power and the
-SRAMs at the specification's figures.
+``flow/handoff/ir_share.py`` (report ``ir_share.txt``) on the release run's
+sign-off runs of both levels of each revision, at 0.7 V with the workload's
+power and the SRAMs at the specification's figures.
 
 .. list-table::
    :header-rows: 1
@@ -288,12 +305,12 @@ SRAMs at the specification's figures.
 
 The top's worst node is at the west delay-line half, but on both rails the
 block's worst drop is inside a slice, at slice 3 on ``VDD`` and slice 0 on
-``VSS``. The slice figures add two separate analyses (the top draws each
-slice's current at one node, and the slice's own run feeds its pins at the
-ideal supply), so the drop inside a slice is an estimate. The chip must keep
-its own drop, up to the M9 straps, below 0.76% on ``VDD`` and 1.00% on
-``VSS`` with the base revision, and below 0.75% and 0.96% with the ECO
-revision.
+``VSS``, as the node voltages of the top's sign-off runs give them. The slice
+figures add two separate analyses (the top draws each slice's current at one
+node, and the slice's own run feeds its pins at the ideal supply), so the drop
+inside a slice is an estimate. The chip must keep its own drop, up to the M9
+straps, below 0.76% on ``VDD`` and 1.00% on ``VSS`` with the base revision,
+and below 0.75% and 0.96% with the ECO revision.
 
 
 Clocks
@@ -319,77 +336,98 @@ Clocks
 Both are driven at the pin by a BUFx8 in the constraints. The insertion
 delay below runs from the clock pin to the registers' clock pins, midway
 between early and late arrival, with the routed tree propagated and the
-hand-off SPEF (``clocks_lrm_top_SS.txt`` and ``clocks_lrm_top_FF.txt``, with
-the top and its slices read flat). Clock gates and SRAM clock pins are left
-out.
+delivered SPEF, which is sign-off's extraction. It is read in the layout
+tool's timer with the top and its slices flat (``clocks_lrm_top_SS.txt`` and
+``clocks_lrm_top_FF.txt`` of each revision). Clock gates and SRAM clock pins
+are left out. Each cell gives the minimum, mean and maximum in ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 30 14 14 14 14
+   :widths: 12 26 10 26 26
 
    * - Clock
-     - Registers
+     - Registers (base, ECO)
      - Corner
-     - Min (ps)
-     - Mean (ps)
-     - Max (ps)
+     - Base
+     - ECO
    * - ``clk``
-     - top, 7,338
+     - top, 7,338 and 7,338
      - SS
-     - 540.2
-     - 616.2
-     - 636.4
+     - 543.7, 618.9, 638.9
+     - 543.7, 618.9, 638.9
    * - ``clk``
-     - slices, 30,608
+     - slices, 30,608 and 30,616
      - SS
-     - 568.4
-     - 622.4
-     - 637.3
+     - 582.4, 632.3, 646.9
+     - 582.6, 632.5, 647.1
    * - ``clk``
-     - top, 7,338
+     - top, 7,338 and 7,338
      - FF
-     - 305.1
-     - 350.1
-     - 367.2
+     - 309.7, 353.6, 370.4
+     - 309.7, 353.6, 370.4
    * - ``clk``
-     - slices, 30,608
+     - slices, 30,608 and 30,616
      - FF
-     - 341.4
-     - 365.4
-     - 373.4
+     - 350.7, 376.0, 386.2
+     - 350.7, 376.1, 386.4
    * - ``reg_clk``
-     - top, 86
+     - top, 86 and 86
      - SS
-     - 98.9
-     - 100.6
-     - 101.7
+     - 99.0, 100.7, 101.9
+     - 99.0, 100.7, 101.9
    * - ``reg_clk``
-     - top, 86
+     - top, 86 and 86
      - FF
-     - 57.9
-     - 59.3
-     - 60.4
+     - 58.1, 59.5, 60.7
+     - 58.1, 59.5, 60.7
 
-In the ECO revision each slice has two more clocked registers (30,616 in the
-four), and their latency moves by 0.4 ps at most, to 568.7, 622.6 and
-637.7 ps at SS and 341.5, 365.5 and 373.6 ps at FF. The top's own registers
-read the same in both revisions.
+The ECO revision's two extra registers in each slice move the slices' figures
+by 0.2 ps at most, and the top's own registers read the same in both
+revisions. The flat clock-arrival check of the release run, on sign-off's
+netlists and parasitics at SS, read the same mean of 618.9 ps for the top's
+registers and means of 631.0 to 633.6 ps for the four slices (631.1 to
+633.8 ps in the ECO revision), which agree with the slices' mean of 632.3 ps
+above.
 
-The top's Liberty carries the same tree as ``min_clock_tree_path`` and
-``max_clock_tree_path`` on ``clk`` (513.0 and 622.0 ps at SS, 294.2 and
-372.2 ps at FF, at zero input slew), which the chip's tree builder can
-balance against. The ECO revision's Liberty has the same minimum and a
-maximum of 622.3 ps at SS and 372.4 ps at FF. With the sign-off extraction
-in place of the hand-off SPEF, the flat clock-arrival check read a mean of
-618.9 ps for the top's registers and 631.0 to 633.6 ps for each slice's at
-SS (631.1 to 633.8 ps in the ECO revision), in the flat checks of the run
-record *Both revisions through sign-off*. The hand-off SPEF therefore puts
-the tree a few ps early (see `What was not checked`_).
+The Liberty views carry the tree as ``min_clock_tree_path`` and
+``max_clock_tree_path``, which the chip's tree builder can balance against.
+The figures below are the rising edge at zero input slew, read from the
+delivered ``.lib`` files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - View
+     - Clock
+     - Base, SS (ps)
+     - Base, FF (ps)
+     - ECO, SS (ps)
+     - ECO, FF (ps)
+   * - ``lrm_top``
+     - ``clk``
+     - 516.7 to 632.2
+     - 299.3 to 385.5
+     - 516.7 to 632.5
+     - 299.3 to 385.6
+   * - ``lrm_top``
+     - ``reg_clk``
+     - 82.1 to 88.8
+     - 51.5 to 56.1
+     - 82.1 to 88.8
+     - 51.5 to 56.1
+   * - ``lrm_slice``
+     - ``clk``
+     - 257.5 to 327.8
+     - 164.3 to 201.5
+     - 257.7 to 328.0
+     - 164.3 to 201.6
 
 The slice alone, from its own clock pin with a BUFx4 driver, has a latency of
-279.1, 329.8 and 342.0 ps (min, mean, max) at SS and 169.3, 193.2 and 201.2
-ps at FF (``clocks_lrm_slice_SS.txt`` and ``_FF.txt``). The ECO slice reads
-279.4, 330.0 and 342.3 ps at SS and 169.4, 193.4 and 201.3 ps at FF.
+287.3, 335.9 and 349.1 ps (min, mean, max) over its 7,652 registers at SS and
+175.5, 199.0 and 206.9 ps at FF (``clocks_lrm_slice_SS.txt`` and
+``clocks_lrm_slice_FF.txt``). The ECO slice reads 287.5, 336.1 and 349.4 ps
+at SS and 175.5, 199.1 and 207.1 ps at FF over 7,654 registers.
 
 
 Port timing
@@ -398,10 +436,17 @@ Port timing
 Every port budget counts from the mean clock arrival at the top's own
 registers, not from the clock pin. The constraints take the register whose
 clock pin is nearest that mean and name its clock pin as the
-``-reference_pin`` of every input and output delay. In the delivered SDC that
-is ``u_verify.new_window[380]$_DFF_P_/CLK`` for ``clk`` and
-``u_regs.u_port_reset.stage_first$_DFF_PN0_/CLK`` for ``reg_clk``, as found
-at SS.
+``-reference_pin`` of every input and output delay. In the delivered SDC of
+both modes that is
+``u_record.u_match_fifo.gen_entry[0].entry_data[7]$_DFF_P_/CLK`` for ``clk``
+and ``u_regs.port_addr[9]$_DFF_P_/CLK`` for ``reg_clk``, found at SS on
+sign-off's parasitics. They are the pins that sign-off's own SDC names at SS
+(its ``effective.sdc`` of each mode at SS). At TT and FF sign-off picks other
+registers, and the delivered SDC keeps those of SS. The slice's delivered SDC
+names ``gen_bank[2].u_bank.request_tag[23]$_DFF_P_/CLK``, as sign-off does at
+SS, and the ECO slice's names
+``gen_bank[15].u_bank.request_tag[10]$_DFF_P_/CLK``, as its own sign-off run
+does.
 
 .. list-table::
    :header-rows: 1
@@ -435,17 +480,17 @@ at SS.
      - 0
 
 Each stream budget holds both ways, as an input delay on the stream's inputs
-and an output delay on its outputs. For example, ``in_data`` may reach its
-pin up to 290 ps after the edge at which ``clk`` reaches the block's
-registers, 616.2 ps after the ``clk`` pin at SS. A staging-buffer register
-clocked at that same moment therefore has 290 ps for its clock to output
-and its wire, and any skew between its clock and the block's mean comes out
-of those 290 ps. On the record stream the block's registers drive
-``rec_data`` within 714 - 320 = 394 ps of their edge, less the 21 ps of
-setup uncertainty, so the dedup-table block keeps 320 ps for its wire and
-setup. The chip therefore clocks both neighbours in step with the block's
-mean register latency. The minimum delays of 0 ps mean that no input may
-change before that edge.
+and an output delay on its outputs. For example, ``in_data`` may reach its pin
+up to 290 ps after the edge at which ``clk`` reaches the block's registers,
+about 618.9 ps after the ``clk`` pin at SS (the mean in
+``clocks_lrm_top_SS.txt``). A staging-buffer register clocked at that same
+moment therefore has 290 ps for its clock to output and its wire, and any skew
+between its clock and the block's mean comes out of those 290 ps. On the
+record stream the block's registers drive ``rec_data`` within 714 - 320 = 394
+ps of their edge, less the 21 ps of setup uncertainty, so the dedup-table
+block keeps 320 ps for its wire and setup. The chip therefore clocks both
+neighbours in step with the block's mean register latency. The minimum delays
+of 0 ps mean that no input may change before that edge.
 
 In ``func`` the test ports have only a token budget of 100 ps and the chain
 ends are not timed, because they carry nothing. The streams and the register
@@ -497,24 +542,25 @@ load).
      - FF (ps)
      - Bound in the block
    * - ``rst_n`` to ``in_ready``
-     - 194.9 to 428.8
-     - 102.9 to 241.6
+     - 193.9 to 428.0
+     - 102.5 to 241.4
      - one ``clk`` period (714 ps)
    * - ``rst_n`` to ``rec_valid``
-     - 153.7 to 391.0
-     - 82.9 to 225.8
+     - 150.4 to 388.1
+     - 81.5 to 224.6
      - one ``clk`` period (714 ps)
    * - ``reg_rst_n`` to ``reg_ack``
-     - 139.1 to 418.8
-     - 71.0 to 220.5
+     - 137.5 to 417.1
+     - 70.5 to 219.9
      - one ``reg_clk`` period (10 ns)
 
-The arcs are positive unate. Their rising delays (up to 458 ps at SS) carry
+The arcs are positive unate. Their rising delays (up to 462 ps at SS) carry
 no event, because each output's register is still in reset when its reset
-pin rises. The views of both revisions give the same delays. They were read
-by ``flow/handoff/liberty_arcs.py`` from the current views, whose parasitics
-are the flow's extraction (the hand-off SPEF), and change when the views are
-rebuilt.
+pin rises. The delays were read by ``flow/handoff/liberty_arcs.py`` from the
+delivered views, which carry sign-off's parasitics
+(``liberty_arcs_lrm_top_SS.txt`` and ``liberty_arcs_lrm_top_FF.txt``, and
+``liberty_arcs_lrm_slice_*.txt`` for the slice). The ECO revision's reports
+are byte-identical to the base's.
 
 The chip must time these arcs as reset paths, outside the stream and
 register-port budgets, which count from the clock. When the chip asserts a
@@ -538,11 +584,11 @@ The design has full scan with 48 chains. In ``shift`` both ``scan_en`` and
 ``test_mode`` are 1, both clocks run at 10 ns, every clock gate is open and
 ``test_mode`` bypasses the reset synchronizers. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]``. The lengths below are traced through the
-hand-off netlists by ``flow/handoff/scan_chains.py`` (``scan_chains.txt``)
-and agree with the scan shift simulation of the signed-off netlists of each
-revision. The table gives the base revision. Each scan flop passes its bit
-on from its inverting output, so a chain with an odd number of inversions
-returns its data inverted.
+hand-off netlists by ``flow/handoff/scan_chains.py`` (``scan_chains.txt``) and
+agree with the scan shift simulation of the release run, which shifted through
+every chain of the signed-off netlists of each revision and passed. The table
+gives the base revision. Each scan flop passes its bit on from its inverting
+output, so a chain with an odd number of inversions returns its data inverted.
 
 .. list-table::
    :header-rows: 1
@@ -596,13 +642,14 @@ Hand-off views
 ``make handoff`` builds the views of every revision whose final databases
 exist, each into ``build/handoff/REVISION``. ``make handoff REVISION=base``
 or ``REVISION=eco`` builds one of them. The base revision is read from
-``build/slice/final`` and ``build/top/final``, the ECO revision from
-``build/eco/slice/final`` and ``build/eco/top/final``, and any other pair of
-folders can be named with ``make handoff-views HANDOFF_SLICE=DIR
-HANDOFF_TOP=DIR HANDOFF_OUT=DIR``. The target never rebuilds a level. It
-takes the final folders as they stand and fails if a file is missing. Its
-last builds took 119 s for the base revision and 88 s for the ECO revision,
-one layout session at a time with four threads (``logs/times.txt``).
+``build/slice/final`` and ``build/top/final`` with the sign-off runs
+``build/signoff/lrm_slice`` and ``build/signoff/lrm_top``, the ECO revision
+from ``build/eco/slice/final`` and ``build/eco/top/final`` with
+``build/signoff/lrm_slice-eco`` and ``build/signoff/lrm_top-eco``. Any other
+set of folders can be named with ``make handoff-views HANDOFF_SLICE=DIR
+HANDOFF_TOP=DIR HANDOFF_OUT=DIR HANDOFF_SIGNOFF_SLICE=DIR
+HANDOFF_SIGNOFF_TOP=DIR``. The target never rebuilds a level or a sign-off
+run. It takes the folders as they stand and fails if a file is missing.
 
 .. list-table::
    :header-rows: 1
@@ -624,50 +671,129 @@ one layout session at a time with four threads (``logs/times.txt``).
      - Abstracts with every used layer blocked over the outline.
    * - ``lib``
      - ``lrm_top_CORNER.lib``, ``lrm_slice_CORNER.lib`` (SS, TT, FF)
-     - One session a level and corner, from the functional SDC without its
-       driving cells and derates, on the routed tree and that corner's SPEF.
-       The top's reads the slice's Liberty of the same corner.
+     - One session a level and corner in the layout tool's timer, from the
+       functional SDC without its driving cells and derates, on the routed
+       tree and sign-off's SPEF of that corner. The top's reads the slice's
+       Liberty of the same corner.
    * - ``spef``
      - ``lrm_top_CORNER.spef``, ``lrm_slice_CORNER.spef``
-     - Extracted in the same session with the kit's rules and the platform's
-       via resistances. ASAP7 has one set of rules, so the three corners'
-       files hold the same extraction.
+     - Sign-off's own extraction of the revision's DEF, copied unchanged
+       below a first line that names the DEF and its SHA-256 sum. ASAP7 has
+       one set of rules, so sign-off's three corner files of a level hold
+       the same extraction (one SHA-256 sum). The files count in ns, pF and
+       ohms.
    * - ``sdc``
      - ``lrm_top_MODE.sdc``, ``lrm_slice_MODE.sdc`` (func, shift)
-     - The project's constraints read on the final netlist at SS with the
-       tree propagated, and written with plain values in ps and fF.
+     - The project's constraints read on the final netlist and sign-off's
+       SPEF at SS in the timer that sign-off runs, with the tree propagated,
+       and written with plain values in ps and fF.
    * - ``pins``
      - ``lrm_top.csv``, ``lrm_slice.csv`` and the same as tables
      - From the final DEF.
    * - ``reports``
-     - clock latency, scan chains, drop share, and the checks below
+     - clock latency, scan chains, drop share, Liberty arcs, supply straps
+       and the checks below
      - As named in these notes.
 
 ``MANIFEST.txt`` lists every delivered file with its SHA-256 sum. The
 folders ``logs`` and ``work`` are not delivered.
+
+A sign-off run is used only after ``flow/handoff/signoff_run.py`` has
+accepted it. The script refuses a run without ``report.json`` (one that is
+unfinished), a run of another design, a run whose own copy of the layout
+(``layout/final.def``) differs from the revision's final DEF, and a run
+without a SPEF of the design at each corner. Its record
+(``work/signoff_lrm_LEVEL.txt``) keeps the DEF's sum, the SPEF sums and the
+run's worst setup at SS and hold at FF in each mode. On the release build it
+refused the base slice's run when given the ECO slice's DEF, and the ECO
+slice's run at 09:59 UTC, while that run was still going.
 
 Three checks run with every build and stop it when they fail.
 
 * The SDC check reads each delivered SDC and fails on a path (``/opt``,
   ``/work``, ``/var``, ``/tmp``, ``/home``, ``/root``), a ``source``
   command, an environment lookup or a variable. It then reads the SDC into a
-  fresh session on the final netlist at SS and compares the worst setup and
-  hold slack, overall and on the paths from inputs and to outputs, with those
-  of the project's SDC in the same session, within 1 ps. All four delivered
-  files of each revision matched to the last digit, for example setup
-  +4.188 ps on the top in ``func`` in both revisions, with hold +28.599 ps in
-  the base revision and +28.778 ps in the ECO revision
-  (``sdc_check_lrm_top_func.txt``).
+  fresh session on the delivered netlist and SPEF, once at SS and once at
+  FF. At SS it compares the worst setup and hold slack, overall and on the
+  paths from inputs and to outputs, with those of the project's SDC in the
+  same session, within 1 ps. At SS it also compares the worst setup slack,
+  and at FF the worst hold slack, with sign-off's figure for the same level
+  and mode, and it fails on a gap over 2 ps. All eight checks of each
+  revision passed, every delivered file matched the project's SDC to the
+  last digit, and every gap to sign-off was below 0.001 ps
+  (``sdc_check_lrm_LEVEL_MODE_CORNER.txt``). A sign-off record of the base
+  slice with its setup raised by 3 ps, 7.994 ps against the 4.994 ps that
+  the delivered views read, made the check fail with ``sdc check: FAIL
+  setup_func_SS differs from sign-off's by -3.000 ps`` and exit 1.
   ``make handoff-sdc-check HANDOFF_CHECK_SDC=FILE HANDOFF_CHECK_LEVEL=top
-  HANDOFF_CHECK_MODE=func`` checks any other file in the same way.
+  HANDOFF_CHECK_MODE=func HANDOFF_CHECK_CORNER=SS`` checks any other file in
+  the same way.
 * The pin-order check compares the revision's pin tables with the committed
   ones.
 * The drop report refuses sign-off runs whose layout is not the revision's.
 
-The slack in these sessions differs from sign-off's by a few ps (top setup
-+4.2 ps here against +8.2 ps in sign-off at SS), because the sessions use the
-hand-off SPEF and the kit's libraries as they stand. Sign-off's figures are
-the ones the block is released on.
+The SDC sessions run in the timer that sign-off runs. The layout tool's timer
+read the slice's paths to outputs 34.7 ps lower with the same delivered SDC
+and views (setup to outputs +28.103 ps against +62.768 ps in ``func`` at SS),
+so a check in it could not tell a fault of the views from a difference
+between the timers. The sessions also read the kit's clock-gate views with
+the held-enable condition taken off the gates' falling arcs
+(``flow/common/seq_views.sh``), as sign-off reads them. With the kit's views
+as they stand, a gate whose enable is held in ``shift`` passes no clock edge
+and the registers behind it go untimed. The slice's delivered ``shift`` SDC
+then named another reference pin and read +9,286.9 ps of setup at SS against
+sign-off's +8,972.5 ps.
+
+With these sessions the delivered views read exactly sign-off's worst slack
+(``sdc_check_*.txt`` against ``report.json`` of each sign-off run).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 18 18 18 18
+
+   * - Level
+     - Mode
+     - Base, setup at SS (ps)
+     - Base, hold at FF (ps)
+     - ECO, setup at SS (ps)
+     - ECO, hold at FF (ps)
+   * - slice
+     - ``func``
+     - +4.994
+     - +15.947
+     - +13.773
+     - +15.945
+   * - slice
+     - ``shift``
+     - +8,972.460
+     - +15.947
+     - +8,973.073
+     - +15.945
+   * - top
+     - ``func``
+     - +8.203
+     - +7.058
+     - +8.203
+     - +7.058
+   * - top
+     - ``shift``
+     - +4,718.894
+     - +7.058
+     - +4,718.894
+     - +7.058
+
+The ECO revision's top has the same layout as the base's, and its worst
+setup path (``rec_ready`` into the record FIFO) and worst hold path (into
+cache bank 4) lie in the top's own logic. Its sign-off run therefore gave the
+same worst slack to the last digit, although it read the ECO slice's views.
+
+The delivered views of the base revision took 503 s of sessions and those of
+the ECO revision 457 s, one session at a time with four threads (sum of
+``logs/times.txt``, 44 steps each). The twelve SDC sessions of a revision
+take most of it, 28 to 51 s each. The base revision's ``times.txt`` also
+holds an earlier pass without the clock-gate views (it has no ``seq_views``
+step), which stopped with exit 1 at the slice's ``shift`` SDC check at SS.
+The 503 s count the last run of each step.
 
 
 Revisions
@@ -689,15 +815,29 @@ apart, so the chip team picks one by the views it integrates.
 
 In the layout only the slice differs. The ECO slice is the base slice with
 184 cells added or moved (92 added and 92 moved, besides 198 resized and 25
-removed, each listed in the ECO report), and its abstract is byte-identical
-to the base's, so the top's floorplan, routing and clock tree are the same in
-both. In the two manifests the slice GDS, the merged top GDS, the slice's
-netlists, SPEF and SDC and both levels' Liberty differ. The slice's SDC
-differs only in its reference pin, which is picked afresh on each netlist.
-The top's netlists, SPEF and SDC, both abstracts and the pin tables are
-byte-identical. Once ``make eco`` has built the ECO's databases, ``make
-handoff`` builds the ECO revision's views into ``build/handoff/eco`` beside
-the base's, and ``make handoff REVISION=eco`` builds them alone.
+removed, each listed in the ECO report of the release run), and its abstract
+is byte-identical to the base's, so the top's floorplan, routing and clock
+tree are the same in both. The top's final DEF is the same file in both
+revisions.
+
+The SHA-256 sums of the two manifests differ for the files below.
+
+* Both GDS files (the top's holds the slice's).
+* The slice's two netlists and its two SDC files. The SDC differs only in its
+  reference pin, which is picked afresh on each netlist.
+* The SPEF of both levels. The top's files differ only in the date line of
+  sign-off's extraction, because each revision's top has its own sign-off
+  run of the same DEF.
+* The Liberty views of both levels at all three corners.
+* The reports of clock latency, scan chains and drop share, and the slice's
+  four SDC checks.
+
+The top's netlists and SDC, both abstracts, the pin tables, the Liberty arc
+and supply strap reports, the pin-order reports and the top's four SDC checks
+are byte-identical. Once ``make eco`` has built the ECO's databases and
+both ECO sign-off runs have finished, ``make handoff`` builds the ECO
+revision's views into ``build/handoff/eco`` beside the base's, and ``make
+handoff REVISION=eco`` builds them alone.
 
 
 Typical-only SRAM views
@@ -733,16 +873,20 @@ place of the 5% on every other cell and on every net.
      - top
      - typical only
 
-Every slack at SS or FF on a path into or out of an SRAM is an estimate,
-among them sign-off's worst hold on the top (+7.1 ps at FF, cache write data
-into bank 4). The SRAMs' power in the drop analyses is the specification's
-fixed figure per macro (3, 5 and 1.5 mW), not a model's. Every boundary arc of
-both Liberty views starts or ends at a register, except the three
-combinational arcs of the top's view from the reset pins (see `Resets`_),
-which pass through gates and buffers only. The SRAM views therefore do not
-enter the boundary arcs directly. The kit also ships no layout of these SRAMs.
-They are empty cells in both GDS files, sign-off treats them as black boxes,
-and the chip must merge their layouts.
+Every slack at SS or FF on a path into or out of an SRAM is an estimate, among
+them sign-off's worst hold on the top (+7.1 ps at FF in ``func``, cache write
+data into bank 4, on the same path in both revisions' sign-off runs). The
+SRAMs' power in the drop analyses is the specification's fixed figure per
+macro (3, 5 and 1.5 mW), not a model's. Every boundary arc of both Liberty
+views starts or ends at a register, except the three combinational arcs of the
+top's view from the reset pins (see `Resets`_), which pass through gates and
+buffers only (``liberty_arcs_*.txt``). The SRAM views therefore do not enter
+the boundary arcs directly. Four inputs of each view have no arc at all. These
+are ``scan_en`` and ``test_mode``, which the functional constraints hold at 0,
+and the ignored address bits (``reg_addr[1:0]`` on the top, ``csr_addr[1:0]``
+on the slice). The kit also ships no layout of these SRAMs. They are empty
+cells in both GDS files, sign-off treats them as black boxes, and the chip
+must merge their layouts.
 
 
 What was not checked
@@ -750,24 +894,30 @@ What was not checked
 
 * The Liberty views were not compared with flat timing of the same netlists,
   and the LEF abstracts were not read by a chip-level router or LVS.
-* The delivered SDC was compared with the project's at SS only. Its reference
-  pins were chosen at SS, where sign-off picks them afresh at each corner.
-* The hand-off SPEF comes from the flow's extraction, which reads 5.0% more
-  total capacitance on the top and 6.9% more on the slice than sign-off's
-  extraction of the same layout, in both revisions. With sign-off's
-  parasitics the flat clock-arrival check put the top's registers 2.7 ps and
-  the slices' 9 to 11 ps later at SS than the figures above, in both
-  revisions. Timing at TT was not checked.
+* The Liberty views and the clock latency reports are written in the layout
+  tool's timer, which read the slice's output paths 34.7 ps lower than the
+  timer that sign-off runs (see `Hand-off views`_). They were not compared
+  with the timer that sign-off runs, so their boundary arcs and clock tree
+  figures may differ from sign-off's by as much.
+* The delivered SDC was compared with the project's SDC at SS only, and with
+  sign-off's worst setup at SS and worst hold at FF only. Its reference pins
+  are those of SS, where sign-off picks them afresh at each corner, so a port
+  path at TT or FF can read differently from sign-off's, even though the
+  worst hold at FF agreed. Setup at FF, hold at SS and every figure at TT
+  were not compared with sign-off's.
+* The delivered SPEF is sign-off's extraction, which has one set of rules
+  for every corner. The flow's own extraction is no longer delivered, and
+  its difference from sign-off's was not measured on these layouts.
 * The drop inside a slice adds two separate analyses, and the chip's own
   drop up to the M9 straps was not analysed. Current density was not judged.
 * The hand-off did not run DRC or LVS. Sign-off ran them on the same GDS
-  files of both revisions (the SHA-256 sums in its reports match each
-  revision's manifest), with the SRAMs as black boxes. The netlists with
-  supply pins were not compared with the GDS here.
+  files of both revisions (the SHA-256 sums of the GDS inputs in each run's
+  ``report.json`` match the revision's manifest), with the SRAMs as black
+  boxes. The netlists with supply pins were not compared with the GDS here.
 * ASAP7 has no antenna rules, and the abstracts carry no antenna figures.
-* The ECO revision's views are built by ``make handoff`` into
-  ``build/handoff/eco``, and the three hand-off checks ran on them and
-  passed. Its four delivered SDC files matched the project's SDC to the last
-  digit, the pin tables of both levels equal the committed ones, and the
-  drop report took the ECO's own sign-off runs. Everything this list leaves
-  unchecked for the base revision is unchecked for the ECO revision too.
+* The refusals of ``flow/handoff/signoff_run.py`` were seen for an
+  unfinished run and for a run of another DEF. A run of another design and a
+  missing SPEF were not tried.
+* Everything this list leaves unchecked for the base revision is unchecked
+  for the ECO revision too. The ECO revision's views passed the same three
+  checks as the base's.
