@@ -159,6 +159,8 @@ $(HANDOFF_OUT)/lib/lrm_top_%.lib $(HANDOFF_OUT)/spef/lrm_top_%.spef &: \
 	    HANDOFF_PARASITICS=$(HANDOFF_SIGNOFF_TOP)/parasitics/$*.spef HANDOFF_SIGNOFF_RECORD=$(HANDOFF_OUT)/work/signoff_lrm_top.txt \
 	    $(call pnr_run,flow/handoff/timing_views.tcl))
 
+comma := ,
+
 # Combinational arcs between ports in each Liberty view, and the supply
 # straps of each final DEF, for the integration notes
 $(HANDOFF_OUT)/reports/liberty_arcs_lrm_%.txt: $(HANDOFF_OUT)/lib/lrm_%.lib flow/handoff/liberty_arcs.py
@@ -168,7 +170,7 @@ $(HANDOFF_OUT)/reports/straps_lrm_top.txt: $(HANDOFF_INPUT)/lrm_top.def flow/han
 	$(call handoff_step,straps_top,$@,python3 flow/handoff/straps.py $(HANDOFF_TOP)/lrm_top.def $@)
 
 $(HANDOFF_OUT)/reports/straps_lrm_slice.txt: $(HANDOFF_INPUT)/lrm_slice.def flow/handoff/straps.py
-	$(call handoff_step,straps_slice,$@,python3 flow/handoff/straps.py $(HANDOFF_SLICE)/lrm_slice.def $@ --layers M5,M6)
+	$(call handoff_step,straps_slice,$@,python3 flow/handoff/straps.py $(HANDOFF_SLICE)/lrm_slice.def $@ --layers M5$(comma)M6)
 
 # Delivered SDC, a session a level and mode on the final netlist at SS, and
 # its check in a fresh session at SS and at FF. These sessions run in the
