@@ -12,7 +12,7 @@ Neligh-LRM interface, which these notes do not repeat.
 Every figure below comes from the release run of release 1.0 or from the
 hand-off views built from it. The release run is ``make release`` on a fresh
 clone of commit 1f7b186 with an empty HOME and an empty build folder, made on
-2026-12-23. Its sign-off runs are ``build/signoff/lrm_slice`` and
+2026-12-23, and recorded as *Release 1.0 under the release bars*. Its sign-off runs are ``build/signoff/lrm_slice`` and
 ``build/signoff/lrm_top`` for the base revision and
 ``build/signoff/lrm_slice-eco`` and ``build/signoff/lrm_top-eco`` for the ECO
 revision, and all four gave SIGNOFF PASS. ``make handoff``, with the hand-off
@@ -115,10 +115,9 @@ by ``flow/handoff/straps.py`` (``straps_lrm_top.txt`` and
 
 Below M9 the grid is as follows. Pitches are between straps of one net, and
 a first centre is x for a vertical strap and y for a horizontal one, from the
-origin of the top or of the slice. The slice's report lists its M5 straps
-only, so its M6 row was read from the same DEF by the same script with
-``--layers M5,M6``. The ECO revision's top DEF is byte-identical to the
-base's, and its slice DEF gives the same figures.
+origin of the top or of the slice (``straps_lrm_top.txt`` and
+``straps_lrm_slice.txt``). The ECO revision's top DEF is byte-identical to the
+base's, and its slice's report equals the base slice's.
 
 .. list-table::
    :header-rows: 1
