@@ -225,6 +225,39 @@ area is standard cells without taps, in um2; utilization is the flow's.
      - 0
      - 43,445
      -
+   * - `release_1_0_signoff`_
+     - slice, ECO slice
+     - 1f7b186
+     - release run from a fresh clone, PASS
+     - +5.0, +13.8
+     - 0
+     - +15.9, +15.9
+     - 0
+     - 0
+     - 49,455, 49,522
+     - 55.64%, 55.65%
+   * - `release_1_0_signoff`_
+     - top, ECO top
+     - 1f7b186
+     - release run from a fresh clone, PASS
+     - +8.2, +8.2
+     - 0
+     - +7.1, +7.1
+     - 0
+     - 0
+     - 43,445
+     -
+   * - `grade_1500_classes`_
+     - slice, top, flat
+     - 1f7b186
+     - released layouts timed at 666 ps
+     - -43.0, -39.8, -41.2 flat
+     -
+     - unchanged
+     -
+     -
+     -
+     -
 
 .. _slice_first_synthesis: slice_first_synthesis.rst
 .. _top_second_route: top_second_route.rst
@@ -241,3 +274,5 @@ area is standard cells without taps, in um2; utilization is the flow's.
 .. _eco_slice: eco_slice.rst
 .. _both_revisions_signoff: both_revisions_signoff.rst
 .. _release_1_0: release_1_0.rst
+.. _release_1_0_signoff: release_1_0_signoff.rst
+.. _grade_1500_classes: grade_1500_classes.rst

@@ -31,13 +31,12 @@ layout is the same in both.
 
 ## Targets and results
 
-The figures come from whole sign-off runs of all four configurations on
-commit 31f2f33, recorded in runs/both_revisions_signoff.rst. The release run
-of `make signoff` on a fresh clone of commit 915dab5 rebuilt the same layouts
-(equal DEF checksums) and gave the same figures (runs/release_1_0.rst).
-No level gives SIGNOFF PASS: every check passes except the slice's
-die-area goal, which reads 54,584.02 um2 against a limit of 54,584 um2 (see
-Status), so both slices give SIGNOFF OPEN and both tops follow them as OPEN.
+The figures come from the release run of release 1.0: `make release` on a
+fresh clone of commit 1f7b186 with an empty HOME, which rebuilt every layout
+and gave SIGNOFF PASS under `signoff run --release` for all four
+configurations (runs/release_1_0_signoff.rst). They equal those of the
+earlier whole sign-off runs of commit 31f2f33 (runs/both_revisions_signoff.rst),
+whose layouts have the same DEF checksums.
 
 | Target | Specification | Base | ECO |
 |---|---|---|---|
@@ -84,18 +83,29 @@ nearer the slices' pin edges) was not tried. The ECO slice's setup
 
 ## Release 1.0
 
-Release 1.0 is commit 915dab5, with both revisions. It is not signed off.
-`make signoff` on a fresh clone of that commit, with an empty HOME, rebuilt
-both levels and the ECO slice, ran the four sign-off configurations and the
-own checks of both revisions in 1 h 22 min, and exited with 0
-(runs/release_1_0.rst). Every configuration gave SIGNOFF OPEN. The only
-failing item is the slice's die-area goal (54,584.02 um2 against a limit of
-54,584 um2), listed in `signoff/pending`, and both tops are open through
-their slices. Every own check passed on both revisions. The release's
-documents are this README, the integration notes (doc/integration.rst) and
-the specification (doc/interface.rst). Its views are built with
-`make handoff` from the final databases of that commit. The commits after
-915dab5 change only the records, the documents and the CI runner.
+Release 1.0 is commit 1f7b186, with both revisions, and it is signed off.
+`make release` on a fresh clone of that commit, with an empty HOME and an
+empty build folder, placed so that sign-off's `lock` check compared the
+locked limits and passed, rebuilt both levels and the ECO slice, gave
+SIGNOFF PASS for `lrm_slice`, `lrm_top`, `lrm_slice-eco` and `lrm_top-eco`
+under the release bars, and passed every own check on both revisions, in
+1 h 38 min (runs/release_1_0_signoff.rst). The worst paths, drop spots and
+slew pins of that run, with what limits each, are in runs/worst_paths_1_0.rst.
+
+An earlier mark at commit 915dab5 was not signed off. Its locked die-area
+goal (54,584 um2) misread the frozen outline, whose width of 266.004 um is a
+whole number of sites and gives 54,584.02 um2. The corrected limits hold the
+outline by width and height, and the layouts are the same (equal DEF
+checksums: `6472ef266b20` base slice, `daf6d3fd8d80` top, `d15d366f9a89`
+ECO slice).
+
+The release's views are built with `make handoff` from the release run's
+build. Since commit fa1bade their SPEF is sign-off's own extraction and their
+Liberty is written on it, and the hand-off checks each delivered SDC's worst
+setup at SS and hold at FF against sign-off's report, within 2 ps. On the
+release run every such check agreed to 0.001 ps. The release's documents
+are this README, the integration notes (doc/integration.rst) and the
+specification (doc/interface.rst).
 
 ## Status
 
@@ -110,26 +120,22 @@ model with the revision as a setting, the top bench (12 runs, the same
 stimulus for a seed in both simulators) and the slice bench (11 runs), the
 constraints by mode, both flows to GDS, the ECO stage on the routed base
 slice with its report and equivalence proof, the hand-off views of both
-revisions (`make handoff`), the integration notes (doc/integration.rst), and
-every check of the sign-off command on all four configurations but the
-slice's die-area goal.
+revisions on sign-off's parasitics (`make handoff`), the integration notes
+(doc/integration.rst), and release 1.0 signed off under the release bars.
+`signoff/pending` is empty.
 
 Open:
-- The slice's die-area goal in the locked limits (54,584 um2) is 0.02 um2
-  under the frozen outline, whose width 266.004 um is a whole number of
-  0.054 um sites. The outline may not change after freeze, so the item stands
-  in `signoff/pending` and every level reads SIGNOFF OPEN. The limit
-  misstates the frozen outline.
-- Because of that item, release 1.0 is not signed off. Sign-off's `lock`
-  check reads N/A on a fresh clone, which holds no locked originals to
-  compare with; it passed in the working checkout's runs of 31f2f33.
+- The 1.5 GHz grade (release 1.1). Its locked limits are in `signoff/`
+  (`lrm_slice_1500.limits.toml`, `lrm_top_1500.limits.toml`). The released
+  layouts have been timed at 666 ps to find the failing classes
+  (runs/grade_1500_classes.rst); the grade's configurations, constraints and
+  flow are not built yet, and nothing of the grade is signed off.
 
-CI: the landing of commit b50b796 passed CI in 2,072 s (34.5 min), with its
-steps one after another. Since commit 01b2f9c the benches run in a lane of
-their own beside the layout steps. A dry run of `.ci/run` on a
-clean clone of that commit with an empty HOME passed 25 of 25 steps in
-1,861 s (31.0 min). The layout lane set that time, and the ECO stage in it
-took 889 s.
+CI: since commit 01b2f9c the benches run in a lane of their own beside the
+layout steps. A dry run of `.ci/run` on a clean clone of commit 53e54b4 with
+an empty HOME passed 25 of 25 steps in 1,480 s (24.7 min), on 2026-12-23;
+the layout lane set that time. The landing of commit b50b796, with its steps
+one after another, had taken 2,072 s.
 
 Known limits of the checks: the verify cache, the delay line and the index
 SRAMs have typical timing views only, so every path through them is an
@@ -165,8 +171,12 @@ Liberty and SPEF at SS, TT and FF, SDC for the `func` and `shift` modes, and
 pin-order tables into `build/handoff/REVISION/`, with a manifest of
 checksums. It reads the final folders of both levels as they stand and never
 rebuilds a level; `make handoff REVISION=base` or `REVISION=eco` builds one.
-Each build checks that the delivered SDC stands alone and gives the project
-SDC's slack at SS, and that the pin order matches the committed tables. The
+Each build refuses a sign-off run that is unfinished or of another layout,
+takes the SPEF of each corner from the level's sign-off run, checks that the
+delivered SDC stands alone, gives the project SDC's slack at SS and
+sign-off's worst setup at SS and hold at FF in each mode within 2 ps, and
+that the pin order matches the committed tables. `make release` runs
+`make signoff` under the release bars (`signoff run --release`). The
 integration notes (doc/integration.rst) describe the views and what the chip
 must provide.
 
