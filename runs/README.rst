@@ -247,6 +247,17 @@ area is standard cells without taps, in um2; utilization is the flow's.
      - 0
      - 43,445
      -
+   * - `worst_paths_1_0`_
+     - slice, ECO slice, top, ECO top
+     - 1f7b186
+     - worst paths of the release run
+     - +5.0, +13.8, +8.2, +8.2
+     - 0
+     - +15.9, +15.9, +7.1, +7.1
+     -
+     - 0
+     - 49,455, 49,522, 43,445
+     - 55.64%, 55.65%
    * - `grade_1500_classes`_
      - slice, top, flat
      - 1f7b186
@@ -276,3 +287,4 @@ area is standard cells without taps, in um2; utilization is the flow's.
 .. _release_1_0: release_1_0.rst
 .. _release_1_0_signoff: release_1_0_signoff.rst
 .. _grade_1500_classes: grade_1500_classes.rst
+.. _worst_paths_1_0: worst_paths_1_0.rst

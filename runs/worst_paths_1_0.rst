@@ -7,7 +7,8 @@ cache. Here we take apart the worst path, drop and slew of each sign-off
 configuration and of flat timing, and say what limits each one and what we
 would try next to raise it. Nothing in the layouts was changed for this.
 
-Every figure comes from the release run of release 1.0, commit 1f7b186:
+Every figure comes from the release run of release 1.0, commit 1f7b186 (run
+record *Release 1.0 under the release bars*):
 ``make release`` on a fresh clone, which on 2026-12-23 ran the four
 configurations with ``signoff run --release`` one after another and then
 the own checks of both revisions. It started at 08:46:38 UTC and make
