@@ -1225,6 +1225,404 @@ The top is not limited by cell area. Its cells take about 4,400 um² of the
 is set by the cache macros and the two logic columns.
 
 
+1.5 GHz grade
+-------------
+
+A controller with a DDR5-6000 x32 staging buffer (24.0 GB/s) needs the block
+at 1.5 GHz, still at one 16-byte beat a cycle. The grade is a new build of the
+base revision on the released floorplan, and it must drop into the same place
+in the chip. Its function is the base revision's, judged by the same
+testbench, and it must still reach 99% of 16 probes a cycle on the workload.
+The ECO revision is not built at this grade. Nothing of the grade has been
+closed yet. This section gives its budgets, the classes of paths that fail
+when the released layouts are timed at its clock, and the fix that we plan
+for each.
+The cases G1 to G5 named here are those of the 1.5 GHz grade section of the
+Neligh-LRM design review.
+
+What the grade keeps
+~~~~~~~~~~~~~~~~~~~~
+
+The chip floorplan was drawn around release 1.0, so the grade keeps
+everything that the chip sees:
+
+* The outline, a die of 663.0 x 442.0 um with slices of 266.004 x 205.2 um,
+  because the chip leaves that space for the block.
+* The placement of every macro, from which the outline, the channels and the
+  utilization of the slice were derived (see `Floorplan`_).
+* Every pin with its layer and position, and the pin order, because the
+  staging and dedup-table blocks abut the streams and route to those pins.
+* The M9 supply straps where they are, because the chip's grid joins them.
+
+Below M9 the grids may change, and so may the cells, the clock tree and the
+routing. The beat-to-candidate latency stays within 12 cycles. A candidate is
+already transferred on the 12th edge after its beat (the Candidates,
+verification and matches section of the Neligh-LRM interface), and the bench
+measured 12 in the release run of release 1.0, so the grade adds no stage to
+the `Pipeline`_. That also rules out registering the lanes' byte terms a cycle
+earlier (see `Fingerprint lanes`_).
+
+Budgets
+~~~~~~~
+
+The clock is 666 ps at SS, 0.63 V and 100 C (1.5015 GHz). Uncertainty and the
+port budgets in picoseconds are the specification's and do not change with
+the clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Budget
+     - Release 1.0
+     - 1.5 GHz grade
+   * - ``clk`` in ``func``
+     - 714 ps
+     - 666 ps
+   * - Register to register, after 21 ps of setup uncertainty
+     - 693 ps
+     - 645 ps
+   * - ``in_*`` pins to the input register, after the 290 ps input delay
+     - 403 ps
+     - 355 ps, less setup and derate
+   * - Record register to ``rec_*`` pins, and ``rec_ready`` inward, after
+       the 320 ps budget
+     - 373 ps
+     - 325 ps, less clock to output or setup
+   * - Register port, against ``reg_clk`` at 100 MHz
+     - 5 ns each way
+     - 5 ns each way
+   * - ``shift``, both clocks
+     - 10 ns
+     - 10 ns
+   * - Hold uncertainty
+     - 8 ps
+     - 8 ps
+
+So every path in the functional mode loses 48 ps, and every released path
+with less than 48 ps of slack fails, not only the slowest ones. Paths behind
+the stream pins lose the full 48 ps too, because their external budgets stay
+as they are.
+
+Area and threshold voltage
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The released slice fills 55.64% of its core of 54,362 um² (own utilization
+check of the run "Release 1.0 under the release bars"). At 56% that leaves
+about 198 um² for cells and taps in each slice, or about 2,700 ``BUFx2``
+hold buffers of 0.27 x 0.27 um. That room is small beside the flow's own
+growth. In the same run the slice's flow reports read 52.3% at the floorplan
+and 55.6% at routing, about 1,800 um² added in the layout by the scan flops
+and the repair, hold and clock buffers. So the slice repairs setup by Vt swap first. The R, L and SL cells of ASAP7 share footprints, so a swap
+costs no area. The slice also keeps the early clocks of its SRAMs, which save
+hold buffers on the arbiter-to-SRAM paths, and those paths still pass at 666
+ps. A swapped cell also shortens the short paths through it at FF, and every
+hold buffer that follows is counted against the 198 um². The first area to
+win back is in the beat's hold buffers, which hold more delay than hold at FF
+needs (see `Classes on the released layouts`_).
+
+The SLVT limit is 28% of cells at each level. The figures below are from the
+same release run, with cells counted without taps and fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 18 22 22
+
+   * - Level
+     - Cells
+     - SLVT cells
+     - Share
+     - SLVT cells left at 28%
+   * - Slice
+     - 49,455
+     - 0
+     - 0%
+     - about 13,800
+   * - Top
+     - 43,445
+     - 10,358
+     - 23.84%
+     - about 1,800
+
+The slice has its whole share to spend. The top has about 1,800 SLVT cells
+for all of its failing classes, and its worst path (``rec_ready``) is already
+SLVT, so the top is fixed mostly by structure and placement.
+
+Supply
+~~~~~~
+
+The SRAMs are counted at their figures of the `Power`_ section scaled by
+714/666 and rounded up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 16 10 30
+
+   * - Macro
+     - Release 1.0
+     - Grade
+     - Count
+     - Grade power
+   * - ``fakeram_256x128``
+     - 3 mW
+     - 3.22 mW
+     - 64
+     - 206.1 mW, 51.5 mW a slice
+   * - ``fakeram7_256x256``
+     - 5 mW
+     - 5.4 mW
+     - 8
+     - 43.2 mW
+   * - ``fakeregfile_128x64``
+     - 1.5 mW
+     - 1.61 mW
+     - 2
+     - 3.2 mW
+
+The drop shares stay at 1% in a slice and 2% at the top (7 mV and 14 mV at
+0.7 V). The released top was run at the grade's SRAM powers, the workload at
+666 ps and an estimated 159.66 mW a slice (run record "1.5 GHz grade: timing
+classes on the released layouts"). Its drop rose from 1.913% to 2.049% on
+``VDD``, which fails, and from 1.850% to 1.981% on ``VSS``. Both rails are
+worst at the west delay-line half (``u_delay.gen_half[0].u_ram``) at the
+south end of the spine. So the top's grid below M9 will be strengthened on
+both rails there before any timing run of the grade's top is judged, with the
+M9 straps left as they are. The slice signed off at 0.478% of its 1% in the
+release run, and its own drop at the grade has not been run.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+The first port budgets of the slice came from wire estimates (see `Timing
+budgets`_). Case G2 works the beat into a slice and the hit out of it
+through those estimates to about 676 and 670 ps of a 645 ps cycle, so a new
+split of the budgets between the levels cannot close them. A budget moves slack from one level to
+the other and not across the boundary. The boundary classes are therefore
+judged in flat timing across both levels at 666 ps, and the slice's input
+budgets are derived from the arrivals at its pins that flat timing measures.
+The maximum is the latest arrival at SS and the minimum the earliest at FF,
+over all four slices, each against the slice's reference register.
+
+The figures below come from the released layouts timed at 666 ps (run record
+"1.5 GHz grade: timing classes on the released layouts"). They will be
+derived again from the grade's own flat timing once its layouts route, and
+the slice's constraints will take those.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 22 16 24
+
+   * - Inputs
+     - Maximum in use
+     - Maximum derived
+     - Minimum in use
+     - Minimum derived
+   * - Beat
+     - 400 ps
+     - 378.4 ps (``u_slice_3``)
+     - 10 ps
+     - 10.8 ps (``u_slice_0``)
+   * - All fingerprints
+     - 280 ps
+     - 393.6 ps (``u_slice_1``)
+     - 10 ps
+     - 15.7 ps (``u_slice_0``)
+   * - Register bus
+     - 280 ps
+     - 363.2 ps (``u_slice_2``)
+     - 10 ps
+     - 32.7 ps (``u_slice_1``)
+   * - ``rst_n``
+     - 280 ps
+     - 173.4 ps (``u_slice_3``)
+     - 10 ps
+     - 38.6 ps (``u_slice_2``)
+
+The beat's derived minimum is the released 10 ps, so a budget alone gives
+back none of the beat's hold buffers. ``rst_n`` arrives far earlier than its
+budget says, which is why the slice's reset class fails alone and passes flat.
+The exchange and the register bus arrive later than their budgets allow, and
+the slice's own timing of them has been optimistic. The output budgets
+(250 ps) have not been derived again, and the own-fingerprint and hit classes
+are judged by flat slack only.
+
+Classes on the released layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The released layouts were timed at 666 ps at SS and FF in both modes, each
+level alone and the top with its slices flat (run record "1.5 GHz grade:
+timing classes on the released layouts"). In the functional mode at SS, 305
+slice, 514 top and 1,041 flat endpoints fail setup. Hold does not move with
+the period and passes at FF (+15.95 ps in the slice, +7.06 ps at the top and
+flat), and the shift mode runs at 10 ns as before. So every miss is setup in
+the functional mode. The table gives the failing endpoints and the worst
+slack of each class, for each level alone and flat. The flat column counts
+each slice's copy of an endpoint. No fix in it has been tried yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 10 27 27
+
+   * - Class
+     - Slice
+     - Top
+     - Flat
+     - Cause
+     - Planned fix
+   * - Fingerprint update loop
+     - 108, -24.3 ps
+     -
+     - 318, -24.3 ps
+     - 11 stages and 540 ps of cells in the one-cycle loop, no SLVT
+     - Vt swap in the lanes (G3)
+   * - Beat into the history register
+     - 128, -43.0 ps
+     - 12, -27.2 ps
+     - 23, -37.0 ps
+     - The 400 ps input budget and three hold buffers of 98.9 ps in the
+       slice. Flat, 68 ps of wire across the top and two hold buffers of
+       82.9 ps
+     - Hold buffers cut to what hold at FF needs, and the top's beat fan-out
+       placed towards the slices, judged flat (G2)
+   * - Fingerprint exchange into the slices
+     - 0
+     - 17, -21.6 ps
+     - 66, -41.2 ps
+     - Five ``BUFx2`` repeaters with slews up to 116 ps, four hold buffers of
+       134.7 ps in the slice, and a launch clock 58.5 ps later than the
+       capture clock
+     - Slew repair on the repeaters, the slice's hold buffers weighed
+       against the derived 15.7 ps, and the launch clock brought closer to the
+       capture clock, judged flat (G2)
+   * - Own fingerprints to the exchange
+     - 0
+     - 1, -3.2 ps
+     - 1, -1.5 ps
+     - ``own_valid`` into the enable of the exchange's payload clock gate
+     - Placement of the gate beside its enable, judged flat (G2)
+   * - Hit outputs to the candidate register
+     - 0
+     - 27, -10.4 ps
+     - 29, -14.5 ps
+     - 13 stages, 388 ps of cells and 59 ps of wire in the four-slice
+       select ahead of the register
+     - Placement of the candidate register and Vt swap within the top's
+       share, judged flat (G2)
+   * - Bank hits to the hit select
+     - 34, -22.2 ps
+     -
+     - 136, -22.2 ps
+     - 17 stages and 528 ps of cells in the 16-way lowest-lane select
+     - Vt swap (G3)
+   * - Reset into the slice
+     - 32, -28.7 ps
+     -
+     - 0
+     - The slice's 280 ps budget on ``rst_n``. Flat, the top's reset
+       register reaches the slices at 173.4 ps and passes (+43.0 ps)
+     - The ``rst_n`` budget derived from the flat arrivals (G2)
+   * - Slice register bus and counters
+     - 3, -19.5 ps
+     - 6, -12.9 ps
+     - 19, -19.5 ps
+     - A counter's carry over 17 stages in the slice, and ``u_regs`` to the
+       slices' register bus pins at the top
+     - Vt swap of the carry (G3), placement of the bus drivers (G2)
+   * - ``rec_ready`` to the record FIFO head
+     -
+     - 253, -39.8 ps
+     - 253, -39.8 ps
+     - The 320 ps input budget, then 12 stages and 254 ps of cells that are
+       already SLVT, into a head register clocked 66.6 ps before the
+       reference register
+     - A late select of ``rec_ready`` at the FIFO head or a change like it,
+       on a copy of the RTL (G1)
+   * - Verify cache and delay-line SRAM paths
+     -
+     - 11, -31.9 ps
+     - 11, -31.9 ps
+     - A cache read, 239.8 ps from its clock, on an unrepeated 41.5 fF net
+       (238.5 ps of wire) into an RVT AO222 select
+     - Slew repair on the read nets and Vt swap of the select, the SRAM
+       clock advance kept (G3)
+   * - Verify engine
+     -
+     - 46, -28.6 ps
+     - 46, -28.6 ps
+     - 14 stages and 531 ps of cells from ``issue_beat`` to ``half_bytes``
+     - Sizing and Vt swap within the top's share
+   * - Top ingress, candidate and record
+     -
+     - 119, -26.8 ps
+     - 119, -26.8 ps
+     - 20 stages and 492 ps of cells from the candidate register to the
+       verify engine's hit id
+     - Sizing and Vt swap within the top's share
+   * - Stream inputs
+     -
+     - 16, -18.3 ps
+     - 16, -18.3 ps
+     - ``in_valid`` through 9 stages to the ingress, behind the 290 ps
+       budget
+     - Placement of the ingress at the south pins, and sizing
+   * - Top register port and counters
+     -
+     - 4, -18.3 ps
+     - 4, -18.3 ps
+     - A 32-bit counter's carry over 15 stages, and the read mux
+     - Vt swap of the carry
+   * - Scan ports in the functional mode
+     -
+     - 2, -38.2 ps
+     - untimed
+     - ``scan_in`` through the top to a slice's ``scan_in`` pin, against the
+       100 ps token budget and the slice view's setup at that pin
+     - Repeaters and placement on that path, judged in the top's own timing
+
+Four classes still pass at 666 ps, and the changes above must leave them
+passing: the arbiter-to-SRAM paths (+19.3 ps), the SRAM reads into the hit and
+bucket registers (+8.0 ps), the crossbar into the bank requests (+2.4 ps) and
+the stream outputs (+41.5 ps). Every SRAM path rests on typical-only views,
+so its figures are estimates.
+
+In the order that we plan to apply them, the fixes are:
+
+* Vt swap first, within each level's share, since it costs no area (G3). The
+  SRAMs keep their clock advance, and the hold buffers that follow a swap are
+  counted against the slice's 198 um².
+* Placement and sizing of the lanes and of the top's boundary registers.
+  Each boundary class gets a change of its own, judged in flat timing at
+  666 ps and not in the slice's budgets (G2).
+* Slew repair at the large loads, starting with the exchange's repeaters and
+  the SRAM read nets.
+* The top's grid strengthened below M9 on both rails at the west delay-line
+  half, for the drop at the grade's SRAM powers.
+* RTL only where a path report shows that no layout change can close a class,
+  as we expect for ``rec_ready`` (G1), and possibly for the exchange, with
+  its registers repeated for each side and placed at the slices' pin edges.
+
+Each idea is judged at placement or global route, and the grade is routed in
+detail only with no overflow and timing nearly met.
+
+Where the grade lives
+~~~~~~~~~~~~~~~~~~~~~
+
+The grade shares the RTL and the flow scripts of release 1.0. The flow will
+take the grade as a setting and build it in folders of its own, so that the
+released RTL, scripts and layouts still rebuild with the same DEF checksums.
+An RTL change for the grade keeps the function, the cycle latency and the
+pipeline of this plan. It is a patch applied to a copy of the RTL, as the
+ECO's patch is, and equivalence proves the grade's netlists against that
+copy.
+
+The grade's levels are ``lrm_slice_1500`` and ``lrm_top_1500``. Their
+configurations will include the locked limits of the same names, with the
+modes ``func`` and ``shift``, and the clocks and ports keep their names. Each
+configuration will have a ``[frozen]`` table that starts from the released final
+layout and holds the pins, the pin order and the outline, and at the top also
+the M9 layer, so that sign-off shows the drop-in.
+
+
 Names used by sign-off
 ----------------------
 
