@@ -232,3 +232,91 @@ The interface or the plan now settles each of them.
      - minor
      - The newer entry, by age, is reported.
      - ``+test=aligned``
+
+
+1.5 GHz grade
+-------------
+
+The plan's 1.5 GHz grade section and the grade's limits were reviewed in the
+same way, against the grade's budgets and the figures of the released
+layouts. The plan now holds the fix of each case below. No layout of the
+grade has been built yet, so the last column also gives what the runs on the
+released layouts measured, and it says where a fix is covered only by the
+plan until the grade's own runs are made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The top's worst path runs from ``rec_ready``, behind its 320 ps
+       input delay, to ``head_valid`` of the record FIFO, and signed off at
+       +8.2 ps at 714 ps. At 666 ps it has 325 ps inside the block and needs
+       364.8 ps, a miss of 39.8 ps, and the plan named no fix for it. Vt swap
+       in the slice does not reach it, and the top has only about 1,800 SLVT
+       cells left under 28%.
+     - serious
+     - The plan names the path as a class of its own, to be fixed in its
+       structure (a late select of ``rec_ready`` at the FIFO head or a change
+       like it, applied to a copy of the RTL), and states the top's SLVT
+       room.
+     - The failing case is measured in "1.5 GHz grade: timing classes on the
+       released layouts" (253 endpoints, worst -39.8 ps). The fix is covered
+       only by the plan. The grade's top has not been timed or signed off.
+   * - G2
+     - The boundary paths do not close by budget. Through the plan's wire
+       estimates the beat into a slice needs 395 + 281 = 676 ps and the hit
+       out of it 400 + 270 = 670 ps, against 645 ps. The released flat slack
+       of +3.3 ps on the exchange and +29.3 ps from slice to top, less 48 ps,
+       gives -44.7 and -18.7 ps, and a new split of the slice's port budgets
+       moves no flat slack.
+     - serious
+     - Each boundary class gets a change of its own, judged in flat timing
+       across both levels at 666 ps. The slice's port budgets are derived
+       again from the top-side arrivals that flat timing measures.
+     - Flat timing at SS and FF at 666 ps on the released layouts, in the
+       same record: the exchange -41.2 ps, the beat -37.0 ps and the hit path
+       -14.5 ps at SS, hold +7.06 ps at FF, and the slice's input budgets
+       derived from those arrivals. The changes are covered only by the plan
+       until the grade's own flat timing runs.
+   * - G3
+     - The slice fills 55.64% of a fixed outline against 56%, which leaves
+       about 198 um² of cells, while the released flow grew the slice's cell
+       area by about 32% from the floorplan to routing (52.3% to 55.6% in
+       the flow's reports of the release run). Giving up the early
+       SRAM clocks, or adding hold buffers freely after SLVT swaps, would
+       take the slice past 56%.
+     - serious
+     - Vt swap first, since the R, L and SL cells share footprints. The SRAMs
+       keep their early clocks, and hold buffers are counted against the
+       198 um².
+     - Only the plan. The utilization check on the grade's routed slice will
+       cover it, and it has not run.
+   * - G4
+     - The grade's SRAM powers were rounded down (3.2 and 1.6 mW where the
+       1.4 GHz figures scaled by 714/666 give 3.216 and 1.608 mW), which
+       understates the drop.
+     - minor
+     - 3.22, 5.4 and 1.61 mW, rounded up, in the grade's limits.
+     - The top's drop run at those powers in the same record, with each
+       slice at an estimated power that counts its SRAMs at 3.22 mW: 2.049%
+       on ``VDD``, which fails, and 1.981% on ``VSS``. The slice's own drop
+       at 3.22 mW has not been run.
+   * - G5
+     - A maximum on die area alone lets a smaller or reshaped outline pass,
+       and nothing held the pins that the drop-in needs.
+     - serious
+     - Every level's limits hold die width and height with both bounds. Each
+       grade configuration gets a ``[frozen]`` table against the released
+       final layout, which holds the pins, the pin order and the outline, and
+       at the top also M9.
+     - Sign-off's goals on die width and height, which passed at both levels
+       in "Release 1.0 under the release bars" and stand in the grade's
+       limits.
+       The frozen checks of the grade's configurations have not run, so the
+       pins, the pin order and M9 are covered only by the plan.
