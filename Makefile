@@ -2,10 +2,21 @@
 
 SHELL := /bin/bash
 
+# Grade
+# Empty for the released 1.4 GHz grade. GRADE=1500 builds the 1.5 GHz grade
+# in a folder of its own, and every stage reads the grade's constraints file
+# ahead of the mode files.
+GRADE ?=
+BUILD := build$(if $(GRADE),/grade_$(GRADE))
+GRADE_SDC := $(if $(GRADE),constraints/grade_$(GRADE).sdc)
+ifneq ($(GRADE),)
+export GRADE
+export SLICE_BUILD_DIR = $(SLICE)
+endif
+
 include tools/tools.mk
 -include flow/top/top.mk
 
-BUILD := build
 SLICE := $(BUILD)/slice
 SLICE_STAMPS := $(SLICE)/stamps
 SLICE_LOGS := $(SLICE)/logs
@@ -34,7 +45,7 @@ endef
 # Slice synthesis
 SLICE_RTL := rtl/common/lrm_pkg.sv $(filter-out rtl/common/lrm_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
              $(sort $(wildcard rtl/slice/*.sv))
-SLICE_SDC := constraints/lrm_slice_func.sdc constraints/lrm_slice_shift.sdc constraints/lrm_slice_common.sdc
+SLICE_SDC := constraints/lrm_slice_func.sdc constraints/lrm_slice_shift.sdc constraints/lrm_slice_common.sdc $(GRADE_SDC)
 SLICE_NETLIST := $(SLICE)/synth/lrm_slice.v
 
 $(SLICE_STAMPS)/synth: $(SLICE_RTL) $(SLICE_SDC) tools/synth_slice.tcl

@@ -1,7 +1,10 @@
 # Slice constraints, functional mode (ps, fF)
 
 # Core clock
-create_clock -name clk -period 714 [get_ports clk]
+# A grade's own file sets clk_period ahead of this one. The released grade
+# runs at 714 ps.
+if {![info exists clk_period]} { set clk_period 714 }
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 21 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

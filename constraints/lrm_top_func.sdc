@@ -1,6 +1,9 @@
 # lrm_top, functional mode (ps, fF)
 
-set core_period 714
+# A grade's own file sets clk_period ahead of this one. The released grade
+# runs at 714 ps.
+if {![info exists clk_period]} { set clk_period 714 }
+set core_period $clk_period
 set register_period 10000
 # Scan ports carry nothing in this mode, so they get only a token budget.
 set test_budget 100

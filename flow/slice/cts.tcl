@@ -97,7 +97,7 @@ check_placement -verbose
 # Port delays from the built tree, for the stage's report
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc constraints/lrm_slice_func.sdc
+read_constraints constraints/lrm_slice_func.sdc
 set_propagated_clock [all_clocks]
 report_clock_skew -digits 1 > $report_dir/cts_skew.txt
 report_clock_skew -hold -digits 1 >> $report_dir/cts_skew.txt

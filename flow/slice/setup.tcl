@@ -9,6 +9,7 @@ file mkdir $report_dir
 
 # Steps that take the router's own commands
 source $::env(PNR_HOOKS)
+source flow/common/grade.tcl
 
 # Routing and cells
 set signal_layers M2-M6
@@ -69,7 +70,7 @@ proc read_libraries {{corners SS}} {
 # LVT and RVT cannot close a path.
 proc read_timing {{sdc constraints/lrm_slice_func.sdc}} {
     global platform signal_layers clock_layers barred_cells
-    read_sdc $sdc
+    read_constraints $sdc
     source $platform/setRC.tcl
     if {[llength [[ord::get_db_block] getTrackGrids]]} {
         set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -113,7 +114,7 @@ proc read_tree_timing {parasitics {sdc constraints/lrm_slice_func.sdc}} {
     set_propagated_clock [all_clocks]
     {*}$parasitics
     set ::clock_tree_built 1
-    read_sdc $sdc
+    read_constraints $sdc
     set_propagated_clock [all_clocks]
 }
 

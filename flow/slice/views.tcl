@@ -34,7 +34,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $view_dir/lrm_slice_$corner.spef
 read_spef $view_dir/lrm_slice_$corner.spef
 set ::clock_tree_built 1
-read_sdc $view_dir/sdc/lrm_slice_func.sdc
+read_constraints $view_dir/sdc/lrm_slice_func.sdc
 set_propagated_clock [all_clocks]
 
 write_timing_model -library_name lrm_slice_$corner $view_dir/lrm_slice_$corner.lib

@@ -4,6 +4,7 @@
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 set stage_dir [file dirname [info script]]
+source flow/common/grade.tcl
 
 # Steps that take the router's own commands
 source $::env(PNR_HOOKS)
@@ -243,13 +244,13 @@ set shift_hold_margin 30
 # from the registers' mean clock arrival at each corner.
 proc read_tree_timing {sdc parasitics} {
     global stage_dir clock_wire_layer
-    read_sdc $sdc
+    read_constraints $sdc
     source $stage_dir/wires.tcl
     set_wire_rc -clock -layer $clock_wire_layer
     set_propagated_clock [all_clocks]
     {*}$parasitics
     set ::clock_tree_built 1
-    read_sdc $sdc
+    read_constraints $sdc
     set_propagated_clock [all_clocks]
     {*}$parasitics
 }

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 read_db $::env(TOP_BUILD)/4_place.odb
-read_sdc constraints/lrm_top_func.sdc
+read_constraints constraints/lrm_top_func.sdc
 source [file join [file dirname [info script]] wires.tcl]
 set_wire_rc -clock -layer $clock_wire_layer
 
@@ -208,7 +208,7 @@ check_placement -verbose
 
 # Reports, with the port delays counted from the built tree
 set ::clock_tree_built 1
-read_sdc constraints/lrm_top_func.sdc
+read_constraints constraints/lrm_top_func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set report $::env(TOP_BUILD)/5_cts_clock.txt

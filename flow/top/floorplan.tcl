@@ -14,7 +14,7 @@ read_lef $::env(SLICE_LEF)
 
 read_verilog $::env(TOP_NETLIST)
 link_design lrm_top
-read_sdc constraints/lrm_top_func.sdc
+read_constraints constraints/lrm_top_func.sdc
 source [file join [file dirname [info script]] wires.tcl]
 
 # Outline

@@ -3,6 +3,7 @@
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
+source flow/common/grade.tcl
 
 # Standard cells, LVT first so that its units (ps, fF) hold
 foreach flavor {LVT RVT SLVT} {

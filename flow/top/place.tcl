@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] libraries.tcl]
 read_db $::env(TOP_BUILD)/3_scan.odb
 source $::env(PNR_HOOKS)
-read_sdc constraints/lrm_top_func.sdc
+read_constraints constraints/lrm_top_func.sdc
 source [file join [file dirname [info script]] wires.tcl]
 
 # Global placement

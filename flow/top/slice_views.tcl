@@ -6,6 +6,7 @@ set lib_dir $platform_dir/lib/NLDM
 set corner $::env(CORNER)
 set view_dir $::env(VIEW_DIR)
 file mkdir $view_dir/sdc
+source flow/common/grade.tcl
 
 foreach flavor {LVT RVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_AO_${flavor}_${corner}_nldm_211120.lib.gz
@@ -40,7 +41,7 @@ foreach file [glob constraints/lrm_slice_*.sdc] {
     close $input
     close $output
 }
-read_sdc $view_dir/sdc/lrm_slice_func.sdc
+read_constraints $view_dir/sdc/lrm_slice_func.sdc
 
 estimate_parasitics -placement
 write_timing_model -library_name lrm_slice_$corner $view_dir/lrm_slice_$corner.lib

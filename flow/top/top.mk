@@ -1,9 +1,9 @@
 # Top level: synthesis to GDS, sign-off, and the checks of the placed top
 # Included by the root Makefile after tools/tools.mk.
 
-TOP_BUILD := build/top
+TOP_BUILD := $(BUILD)/top
 TOP_RTL := $(wildcard rtl/common/*.sv rtl/top/*.sv)
-TOP_SDC := $(wildcard constraints/lrm_top_*.sdc)
+TOP_SDC := $(wildcard constraints/lrm_top_*.sdc) $(GRADE_SDC)
 TOP_NETLIST := $(TOP_BUILD)/synth/lrm_top.v
 
 # Slice views
@@ -12,15 +12,15 @@ TOP_NETLIST := $(TOP_BUILD)/synth/lrm_top.v
 # makes views here from the slice's placed database, with an ideal clock, so
 # that the top can run before the slice is routed. Giving SLICE_LIB empty on
 # the command line synthesizes the top with black-box slices.
-SLICE_FINAL_VIEWS := build/slice/views
-SLICE_GDS_FINAL := build/slice/final/lrm_slice.gds
+SLICE_FINAL_VIEWS := $(BUILD)/slice/views
+SLICE_GDS_FINAL := $(BUILD)/slice/final/lrm_slice.gds
 SLICE_VIEW_SOURCE ?= $(if $(wildcard $(SLICE_FINAL_VIEWS)/lrm_slice_SS.lib),final,placed)
 ifeq ($(SLICE_VIEW_SOURCE),final)
 SLICE_VIEWS ?= $(SLICE_FINAL_VIEWS)
 else
 SLICE_VIEWS ?= $(TOP_BUILD)/slice_views
 endif
-SLICE_DB ?= build/slice/7_place.odb
+SLICE_DB ?= $(BUILD)/slice/7_place.odb
 SLICE_LEF ?= $(SLICE_VIEWS)/lrm_slice.lef
 SLICE_LIB ?= $(SLICE_VIEWS)/lrm_slice_SS.lib
 
@@ -56,7 +56,7 @@ $(SLICE_DB):
 	$(MAKE) slice-place
 
 # Slice views, one session a corner
-$(SLICE_VIEWS)/lrm_slice_%.lib: $(SLICE_DB) flow/top/slice_views.tcl $(wildcard constraints/lrm_slice_*.sdc)
+$(SLICE_VIEWS)/lrm_slice_%.lib: $(SLICE_DB) flow/top/slice_views.tcl $(wildcard constraints/lrm_slice_*.sdc) $(GRADE_SDC)
 	mkdir -p $(SLICE_VIEWS)
 	SLICE_DB=$(SLICE_DB) CORNER=$* VIEW_DIR=$(SLICE_VIEWS) \
 	    $(call pnr_run,flow/top/slice_views.tcl) > $(SLICE_VIEWS)/views_$*.log 2>&1
