@@ -56,6 +56,8 @@ set sources [concat \
     [lsearch -all -inline -not [lsort [glob $rtl_dir/common/*.sv]] */lrm_pkg.sv] \
     [lsort [glob $rtl_dir/slice/*.sv]]]
 read_rtl -top lrm_slice {*}$sources
+# A grade other than the released one (GRADE) reads its own values first
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} { read_sdc constraints/grade_$::env(GRADE).sdc }
 read_sdc -read_dir /opt/signoff constraints/lrm_slice_func.sdc
 
 synthesize -stages $out_dir/stages

@@ -63,6 +63,8 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Constraints of the functional mode
+# A grade other than the released one (GRADE) reads its own values first
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} { read_sdc constraints/grade_$::env(GRADE).sdc }
 read_sdc -read_dir /opt/signoff -read_dir constraints constraints/lrm_top_func.sdc
 
 # The port budgets count from the registers' mean clock arrival, so the
