@@ -1,14 +1,5 @@
 # Settings that both revisions of the slice share
 
-# functional mode and scan shift
-[[mode]]
-name = "func"
-sdc = ["constraints/lrm_slice_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/lrm_slice_shift.sdc"]
-
 [[allow]]
 what = "unread_input"
 names = ["csr_addr[0]", "csr_addr[1]"]

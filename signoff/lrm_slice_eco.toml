@@ -3,6 +3,15 @@ include = ["signoff/lrm_slice.limits.toml", "signoff/lrm_slice.common.toml"]
 name = "lrm_slice-eco"
 design = "designs/lrm_slice_eco.json"
 
+# functional mode and scan shift
+[[mode]]
+name = "func"
+sdc = ["constraints/lrm_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lrm_slice_shift.sdc"]
+
 [files]
 synth = "build/eco/slice/synth/lrm_slice.v"
 def = "build/eco/slice/final/lrm_slice.def"

@@ -1,14 +1,5 @@
 # Settings that both revisions of the top share
 
-# functional mode and scan shift
-[[mode]]
-name = "func"
-sdc = ["constraints/lrm_top_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/lrm_top_shift.sdc"]
-
 [[macro]]
 name = "fakeram7_256x256"
 model = ["models/fakeram7_256x256.sv"]

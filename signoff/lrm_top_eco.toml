@@ -3,6 +3,15 @@ include = ["signoff/lrm_top.limits.toml", "signoff/lrm_top.common.toml"]
 name = "lrm_top-eco"
 design = "designs/lrm_top_eco.json"
 
+# functional mode and scan shift
+[[mode]]
+name = "func"
+sdc = ["constraints/lrm_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lrm_top_shift.sdc"]
+
 [files]
 synth = "build/top/synth/lrm_top.v"
 def = "build/eco/top/final/lrm_top.def"

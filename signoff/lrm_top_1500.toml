@@ -1,0 +1,33 @@
+# 1.5 GHz grade of the top: the base revision at 666 ps, with the grade's
+# slices, on the released outline, pins and M9 straps
+include = ["signoff/lrm_top_1500.limits.toml", "signoff/lrm_top.common.toml"]
+name = "lrm_top_1500"
+design = "designs/lrm_top_1500.json"
+
+# functional mode and scan shift, the grade's values read first
+[[mode]]
+name = "func"
+sdc = ["constraints/grade_1500.sdc", "constraints/lrm_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/grade_1500.sdc", "constraints/lrm_top_shift.sdc"]
+
+[files]
+synth = "build/grade_1500/top/synth/lrm_top.v"
+def = "build/grade_1500/top/final/lrm_top.def"
+gds = "build/grade_1500/top/final/lrm_top.gds"
+
+[frozen]
+start = "build/top/final/lrm_top.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+layers = ["M9"]
+reason = "the grade drops into the chip floorplan of release 1.0, whose supply grid joins the top's M9 straps, so it keeps the released top's ports, pin shapes, pin order, outline and M9"
+
+# The grade's hardened slice, as its own flow writes it, with its own whole run
+[[macro]]
+name = "lrm_slice"
+lef = "build/grade_1500/slice/views/lrm_slice.lef"
+lib = { slow = "build/grade_1500/slice/views/lrm_slice_SS.lib", typical = "build/grade_1500/slice/views/lrm_slice_TT.lib", fast = "build/grade_1500/slice/views/lrm_slice_FF.lib" }
+gds = "build/grade_1500/slice/final/lrm_slice.gds"
+report = "build/signoff/lrm_slice_1500/report.json"
