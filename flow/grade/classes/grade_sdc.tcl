@@ -12,11 +12,11 @@ file mkdir $out
 # The two lines that carry the core period. Each must be found exactly once,
 # so that a change to the released files stops this script instead of leaving
 # a copy at 714 ps.
+set released {if {![info exists clk_period]} { set clk_period 714 }
+}
 set changes [dict create \
-    lrm_slice_func.sdc {{create_clock -name clk -period 714 } {create_clock -name clk -period %s }} \
-    lrm_top_func.sdc {{set core_period 714
-} {set core_period %s
-}}]
+    lrm_slice_func.sdc [list $released "set clk_period %s\n"] \
+    lrm_top_func.sdc [list $released "set clk_period %s\n"]]
 
 foreach path [lsort [glob [file join $source_dir *.sdc]]] {
     set name [file tail $path]
