@@ -126,10 +126,17 @@ revisions on sign-off's parasitics (`make handoff`), the integration notes
 
 Open:
 - The 1.5 GHz grade (release 1.1). Its locked limits are in `signoff/`
-  (`lrm_slice_1500.limits.toml`, `lrm_top_1500.limits.toml`). The released
-  layouts have been timed at 666 ps to find the failing classes
-  (runs/grade_1500_classes.rst); the grade's configurations, constraints and
-  flow are not built yet, and nothing of the grade is signed off.
+  (`lrm_slice_1500.limits.toml`, `lrm_top_1500.limits.toml`), with the
+  configurations `lrm_slice_1500.toml` and `lrm_top_1500.toml`. The released
+  layouts were timed at 666 ps to find the failing classes
+  (runs/grade_1500_classes.rst). `make GRADE=1500 slice-gds slice-views top-gds`
+  builds the grade into `build/grade_1500` from `constraints/grade_1500.sdc`,
+  which sets the 666 ps period, while the released grade rebuilds its own DEF
+  checksums. Its first build (runs/grade_1500_first_build.rst) closes the
+  slice with the flow's repair (sign-off setup +5.8 ps, hold +16.2 ps, 6.4%
+  SLVT, 55.9% utilization) and misses the top by 32.0 ps at routing on the
+  `rec_ready` class. Sign-off's frozen checks passed at both grade levels.
+  Nothing of the grade is signed off, and its steps are not part of CI.
 
 CI: since commit 01b2f9c the benches run in a lane of their own beside the
 layout steps. A dry run of `.ci/run` on a clean clone of commit 53e54b4 with
