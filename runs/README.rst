@@ -269,6 +269,17 @@ area is standard cells without taps, in um2; utilization is the flow's.
      -
      -
      -
+   * - `grade_1500_first_build`_
+     - grade slice, grade top
+     - 9384c3e
+     - routing at 666 ps; slice partial sign-off
+     - +5.8 (sign-off), -32.0
+     - 0, -3,696.6
+     - +16.2 (sign-off), +10.3
+     -
+     -
+     - 50,110, 45,147
+     - 55.9%
 
 .. _slice_first_synthesis: slice_first_synthesis.rst
 .. _top_second_route: top_second_route.rst
@@ -288,3 +299,4 @@ area is standard cells without taps, in um2; utilization is the flow's.
 .. _release_1_0_signoff: release_1_0_signoff.rst
 .. _grade_1500_classes: grade_1500_classes.rst
 .. _worst_paths_1_0: worst_paths_1_0.rst
+.. _grade_1500_first_build: grade_1500_first_build.rst
