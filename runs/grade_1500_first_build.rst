@@ -85,6 +85,19 @@ whole run includes. At the top, ``signoff run signoff/lrm_top_1500.toml
 released top, so the grade's top keeps the drop-in's pins, order, outline
 and M9 straps.
 
+A whole run of ``signoff run signoff/lrm_slice_1500.toml`` on the same build
+then passed 28 checks and failed only ``record`` (``runs/signoff.csv has no
+row for lrm_slice_1500``), the check that holds a run's figures to their
+recorded row; ``lock`` read N/A in that clone, which had no locked originals
+beside it. It measured a static drop of 0.860% of the slice's 1% at the
+grade's 3.22 mW a bank, 160.41 mW of power, and 54,584.02 um2 of die, with
+setup +5.8 ps at SS and hold +16.2 ps at FF. A second whole run with ``--record``
+wrote its 14 figures to ``runs/signoff.csv`` and gave
+``SIGNOFF PASS lrm_slice_1500: 28 passed; not applicable: lock, antenna,
+rebuilt, levels, faults, record``, in 773 s. That is not yet the grade's
+sign-off: it came from a clone without the locked originals, not under the
+release bars, and the grade's top does not pass.
+
 Where the top fails
 -------------------
 
@@ -110,6 +123,6 @@ strengthened, and whole sign-off runs of both grade levels follow.
 Not checked
 -----------
 
-Only the checks named above were run. Flat timing, scan, the four-state
-reset, drop, power, DRC and LVS were not run on the grade, and the top's
-setup figures are the flow's, not sign-off's.
+At the top only the frozen check was run. Flat timing, scan through the
+chains and the four-state reset were not run on the grade at either level,
+and the top's figures are the flow's, not sign-off's.

@@ -28,6 +28,20 @@ lrm_slice-eco,setup_slack_ns,0.013773
 lrm_slice-eco,synth_cells,36897
 lrm_slice-eco,timed_endpoints,35592
 lrm_slice-eco,wire_length_um,690577
+lrm_slice_1500,bench_cycles,4276
+lrm_slice_1500,cell_area_um2,7673.89
+lrm_slice_1500,core_area_um2,54362.4
+lrm_slice_1500,die_area_um2,54584
+lrm_slice_1500,excepted_endpoints,3672
+lrm_slice_1500,exceptions,8
+lrm_slice_1500,hold_slack_ns,0.016186
+lrm_slice_1500,multicycles,3
+lrm_slice_1500,period_ns,0.666
+lrm_slice_1500,power_mw,160.408
+lrm_slice_1500,setup_slack_ns,0.005777
+lrm_slice_1500,synth_cells,37628
+lrm_slice_1500,timed_endpoints,35584
+lrm_slice_1500,wire_length_um,683611
 lrm_top,bench_candidate_latency_max,12
 lrm_top,bench_cycles,9031
 lrm_top,bench_lanes,16

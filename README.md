@@ -135,13 +135,17 @@ Open:
   checksums. Its first build (runs/grade_1500_first_build.rst) closes the
   slice with the flow's repair (sign-off setup +5.8 ps, hold +16.2 ps, 6.4%
   SLVT, 55.9% utilization) and misses the top by 32.0 ps at routing on the
-  `rec_ready` class. Sign-off's frozen checks passed at both grade levels.
+  `rec_ready` class. A whole sign-off run of the grade's slice gave
+  SIGNOFF PASS (28 passed, drop 0.860% of 1%), outside the release bars and
+  with `lock` not compared, and the frozen check passed at both grade levels.
   Nothing of the grade is signed off, and its steps are not part of CI.
 
 CI: since commit 01b2f9c the benches run in a lane of their own beside the
 layout steps. A dry run of `.ci/run` on a clean clone of commit 53e54b4 with
 an empty HOME passed 25 of 25 steps in 1,480 s (24.7 min), on 2026-12-23;
-the layout lane set that time. The landing of commit b50b796, with its steps
+the layout lane set that time. A second dry run, of commit b0ca278, which
+brings the grade setting, passed 25 of 25 in 1,973 s while two sign-off runs
+of the grade shared the machine. The landing of commit b50b796, with its steps
 one after another, had taken 2,072 s.
 
 Known limits of the checks: the verify cache, the delay line and the index
