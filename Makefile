@@ -14,6 +14,12 @@ export GRADE
 export SLICE_BUILD_DIR = $(SLICE)
 endif
 
+# A grade's own RTL changes stand as patches in grades/GRADE/, applied to a
+# copy of rtl/ in the grade's build folder, as the ECO's are
+GRADE_PATCHES := $(if $(GRADE),$(sort $(wildcard grades/$(GRADE)/*.patch)))
+GRADE_RTL_STAMP := $(BUILD)/src/applied
+GRADE_RTL_DIR := $(if $(GRADE_PATCHES),$(BUILD)/src/rtl,rtl)
+
 include tools/tools.mk
 -include flow/top/top.mk
 
@@ -356,6 +362,17 @@ eco-rtl: $(ECO_RTL_STAMP)
 
 # ECO revision's layout
 include flow/eco/eco.mk
+
+# Grade sources
+$(GRADE_RTL_STAMP): $(GRADE_PATCHES) $(shell find rtl -name '*.sv')
+	@rm -rf $(BUILD)/src && mkdir -p $(BUILD)/src
+	@cp -r rtl $(BUILD)/src/
+	@for patch in $(GRADE_PATCHES); do patch -s -d $(BUILD)/src -p1 < $$patch || exit 1; done
+	@touch $@
+	@echo "grade sources: $(BUILD)/src/rtl with $(notdir $(GRADE_PATCHES))"
+
+.PHONY: grade-rtl
+grade-rtl: $(if $(GRADE_PATCHES),$(GRADE_RTL_STAMP))
 
 # Timing classes of the 1.5 GHz grade on the released layouts
 include flow/grade/classes.mk

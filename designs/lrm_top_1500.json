@@ -1,31 +1,31 @@
 {
   "top": "lrm_top",
   "files": [
-    "rtl/common/lrm_pkg.sv",
-    "rtl/common/lrm_clock_gate.sv",
-    "rtl/common/lrm_reset_sync.sv",
-    "rtl/common/lrm_sram_cache.sv",
-    "rtl/common/lrm_sram_delay.sv",
-    "rtl/common/lrm_sram_index.sv",
-    "rtl/common/lrm_sync.sv",
-    "rtl/slice/lrm_bank.sv",
-    "rtl/slice/lrm_beat_history.sv",
-    "rtl/slice/lrm_crossbar.sv",
-    "rtl/slice/lrm_event_count.sv",
-    "rtl/slice/lrm_fp_lane.sv",
-    "rtl/slice/lrm_hit_select.sv",
-    "rtl/slice/lrm_slice.sv",
-    "rtl/slice/lrm_slice_csr.sv",
-    "rtl/slice/lrm_slice_master.sv",
-    "rtl/top/lrm_candidate.sv",
-    "rtl/top/lrm_exchange.sv",
-    "rtl/top/lrm_ingress.sv",
-    "rtl/top/lrm_insert_gen.sv",
-    "rtl/top/lrm_record.sv",
-    "rtl/top/lrm_record_fifo.sv",
-    "rtl/top/lrm_regs.sv",
-    "rtl/top/lrm_top.sv",
-    "rtl/top/lrm_verify.sv"
+    "build/grade_1500/src/rtl/common/lrm_pkg.sv",
+    "build/grade_1500/src/rtl/common/lrm_clock_gate.sv",
+    "build/grade_1500/src/rtl/common/lrm_reset_sync.sv",
+    "build/grade_1500/src/rtl/common/lrm_sram_cache.sv",
+    "build/grade_1500/src/rtl/common/lrm_sram_delay.sv",
+    "build/grade_1500/src/rtl/common/lrm_sram_index.sv",
+    "build/grade_1500/src/rtl/common/lrm_sync.sv",
+    "build/grade_1500/src/rtl/slice/lrm_bank.sv",
+    "build/grade_1500/src/rtl/slice/lrm_beat_history.sv",
+    "build/grade_1500/src/rtl/slice/lrm_crossbar.sv",
+    "build/grade_1500/src/rtl/slice/lrm_event_count.sv",
+    "build/grade_1500/src/rtl/slice/lrm_fp_lane.sv",
+    "build/grade_1500/src/rtl/slice/lrm_hit_select.sv",
+    "build/grade_1500/src/rtl/slice/lrm_slice.sv",
+    "build/grade_1500/src/rtl/slice/lrm_slice_csr.sv",
+    "build/grade_1500/src/rtl/slice/lrm_slice_master.sv",
+    "build/grade_1500/src/rtl/top/lrm_candidate.sv",
+    "build/grade_1500/src/rtl/top/lrm_exchange.sv",
+    "build/grade_1500/src/rtl/top/lrm_ingress.sv",
+    "build/grade_1500/src/rtl/top/lrm_insert_gen.sv",
+    "build/grade_1500/src/rtl/top/lrm_record.sv",
+    "build/grade_1500/src/rtl/top/lrm_record_fifo.sv",
+    "build/grade_1500/src/rtl/top/lrm_regs.sv",
+    "build/grade_1500/src/rtl/top/lrm_top.sv",
+    "build/grade_1500/src/rtl/top/lrm_verify.sv"
   ],
   "inc": [],
   "clocks": [

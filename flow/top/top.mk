@@ -2,8 +2,8 @@
 # Included by the root Makefile after tools/tools.mk.
 
 TOP_BUILD := $(BUILD)/top
-TOP_RTL := $(wildcard rtl/common/*.sv rtl/top/*.sv)
-TOP_SDC := $(wildcard constraints/lrm_top_*.sdc) $(GRADE_SDC)
+TOP_RTL := $(wildcard rtl/common/*.sv rtl/top/*.sv) $(if $(GRADE_PATCHES),$(GRADE_RTL_STAMP))
+TOP_SDC := $(wildcard constraints/lrm_top_*.sdc) $(GRADE_SDC) $(if $(GRADE),$(wildcard constraints/grade_$(GRADE)_synth.sdc))
 TOP_NETLIST := $(TOP_BUILD)/synth/lrm_top.v
 
 # Slice views
@@ -78,7 +78,7 @@ FORCE:
 # Synthesis
 $(TOP_NETLIST): tools/synth_top.tcl $(TOP_RTL) $(TOP_SDC) $(SLICE_LIB) $(TOP_VIEW_RECORD)
 	mkdir -p $(TOP_BUILD)/synth
-	$(call synth_run,tools/synth_top.tcl,$(TOP_BUILD)/synth $(SLICE_LIB) $(if $(SLICE_LIB),$(SLICE_LEF))) > $(TOP_BUILD)/synth/synth.log 2>&1
+	SYNTH_RTL_DIR=$(GRADE_RTL_DIR) $(call synth_run,tools/synth_top.tcl,$(TOP_BUILD)/synth $(SLICE_LIB) $(if $(SLICE_LIB),$(SLICE_LEF))) > $(TOP_BUILD)/synth/synth.log 2>&1
 
 # Floorplan, power grid and scan swap
 $(TOP_BUILD)/1_floorplan.odb: $(TOP_NETLIST) $(SLICE_LEF) flow/top/floorplan.tcl flow/top/libraries.tcl flow/top/wires.tcl $(TOP_SDC)
