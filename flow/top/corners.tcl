@@ -9,6 +9,9 @@ source flow/common/grade.tcl
 # Steps that take the router's own commands
 source $::env(PNR_HOOKS)
 
+# Steps of the 1.5 GHz grade alone
+set grade_steps [expr {[info exists ::env(GRADE)] && $::env(GRADE) eq "1500"}]
+
 # Corners
 # Each corner gets the cells, the slice's view of the same corner and the
 # SRAMs' typical views, which the SDC derates by 10%. LVT comes first so that
@@ -239,6 +242,18 @@ set setup_margin 5
 # so the scan shift repair aims further.
 set shift_hold_margin 30
 
+# Stream inputs in the shift repair
+# The shift repair's wider margin is meant for the slices' scan inputs. The
+# stream inputs reach only data pins, which scan_en has deselected, and in
+# the 1.5 GHz grade rec_ready took about 45 ps of hold buffers at SS from
+# that margin, on paths that then missed setup in the functional mode. The
+# grade leaves them to the functional repair and its own margin.
+proc skip_stream_shift_hold {} {
+    global grade_steps
+    if {!$grade_steps} return
+    set_false_path -hold -from [get_ports {in_valid in_data[*] rec_ready}]
+}
+
 # Timing behind the tree
 # The SDC is read again once the tree stands, so that every port delay counts
 # from the registers' mean clock arrival at each corner.
@@ -313,4 +328,146 @@ proc report_stage {stage} {
     }
     report_checks -corner SS -path_delay max -group_path_count 5 -format full_clock_expanded \
         -fields {slew capacitance input_pin fanout} -digits 1 > $::env(TOP_BUILD)/${stage}_paths.txt
+}
+
+# Late registers
+# In the 1.5 GHz grade a leaf of the tree is clocked later, a buffer at a
+# time, while its registers' inputs miss and their outputs keep two steps in
+# hand. The record FIFOs' heads take rec_ready 320 ps late and are clocked
+# at the mean arrival or before it. No leaf goes past register_skew_reach
+# after the mean, which keeps the port registers within sign-off's skew
+# bound of 33.3 ps.
+set register_skew_reach 25.0
+set register_skew_step 25.0
+
+proc leaf_registers {leaf} {
+    set registers {}
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match *DF* $master] || [[$iterm getMTerm] getName] ne "CLK"} {
+            return {}
+        }
+        lappend registers $inst
+    }
+    return $registers
+}
+
+proc worst_input_slack {registers} {
+    set worst Inf
+    foreach inst $registers {
+        set slack [get_property [get_pins [$inst getName]/D] slack_max]
+        if {$slack ne "INF"} { set worst [expr {min($worst, $slack)}] }
+    }
+    return $worst
+}
+
+proc delay_late_registers {parasitics} {
+    global setup_margin grade_steps register_skew_reach register_skew_step
+    if {!$grade_steps} return
+    set step_buffer BUFx4_ASAP7_75t_L
+    set mean [top_mean_arrival]
+    set leaves {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]] || ![string match clkbuf* [$inst getName]]} continue
+        set registers [leaf_registers $inst]
+        if {[llength $registers] == 0} continue
+        set slack [worst_input_slack $registers]
+        if {$slack < $setup_margin} { lappend leaves [list $slack $inst $registers] }
+    }
+    set moved 0
+    foreach entry [lsort -real -index 0 $leaves] {
+        lassign $entry input leaf registers
+        set name [$leaf getName]
+        set output [worst_output_slack $registers]
+        set arrival 0.0
+        foreach inst $registers {
+            set arrival [expr {max($arrival, [get_property [get_pins [$inst getName]/CLK] arrival_max_rise])}]
+        }
+        set count [expr {min(2, int(ceil(($setup_margin - $input) / $register_skew_step)))}]
+        while {$count > 0 && ($output - $count * $register_skew_step < $setup_margin + $register_skew_step
+                              || $arrival + $count * $register_skew_step > $mean + $register_skew_reach)} {
+            incr count -1
+        }
+        for {set added 0} {$added < $count} {incr added} {
+            insert_buffer -buffer_cell $step_buffer -load_pins [list $name/A] \
+                -buffer_name clkbuf_register_delay -net_name clknet_register_delay
+        }
+        if {$count} {
+            incr moved
+            puts [format "%s: %d buffers ahead for input slack %.1f ps, its %d registers' outputs %.1f ps, latest at %.1f ps" \
+                $name $count $input [llength $registers] $output $arrival]
+        }
+    }
+    {*}$parasitics
+    puts [format "late registers: %d leaves clocked later, registers' mean arrival %.1f ps" $moved [top_mean_arrival]]
+}
+
+# SLVT share
+# Repair takes SLVT cells where they gain most and never gives them back.
+# Where the level is over its share, SLVT cells on the paths with most slack
+# go back to their LVT twins, which have the same footprint and pins, so the
+# routes stand. A batch is timed again, and cells whose paths then fall
+# under the margin go back to SLVT.
+set slvt_share 28.0
+set slvt_aim 27.5
+
+proc slvt_counts {} {
+    set cells 0
+    set slvt {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match ENDCAP* [$master getType]]} continue
+        incr cells
+        if {[string match *_ASAP7_75t_SL [$master getName]]} { lappend slvt $inst }
+    }
+    list $cells $slvt
+}
+
+proc cell_slack {name} {
+    set worst Inf
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "INF"} { set worst [expr {min($worst, $slack)}] }
+    }
+    return $worst
+}
+
+proc recover_slvt {margin} {
+    global slvt_share slvt_aim
+    lassign [slvt_counts] cells slvt
+    set excess [expr {[llength $slvt] - int(floor($slvt_aim / 100.0 * $cells))}]
+    puts [format "slvt: %d of %d cells, %.2f %% against %.1f %%" [llength $slvt] $cells \
+        [expr {100.0 * [llength $slvt] / $cells}] $slvt_share]
+    if {[expr {100.0 * [llength $slvt] / $cells}] <= $slvt_share} return
+    set ranked {}
+    foreach inst $slvt {
+        set name [$inst getName]
+        if {[string match clkbuf* $name] || [string match ICG* [[$inst getMaster] getName]]} continue
+        lappend ranked [list [cell_slack $name] $name [[$inst getMaster] getName]]
+    }
+    set ranked [lsort -real -decreasing -index 0 $ranked]
+    set start 0
+    while {$excess > 0 && $start < [llength $ranked]} {
+        set batch [lrange $ranked $start [expr {$start + $excess - 1}]]
+        incr start [llength $batch]
+        foreach entry $batch {
+            lassign $entry slack name master
+            replace_cell $name [regsub {_SL$} $master {_L}]
+        }
+        set kept 0
+        foreach entry $batch {
+            lassign $entry slack name master
+            if {[cell_slack $name] < $margin} {
+                replace_cell $name $master
+            } else {
+                incr kept
+            }
+        }
+        incr excess -$kept
+        puts [format "slvt: %d of %d cells back to LVT, setup %.1f ps" $kept [llength $batch] [sta::worst_slack -max]]
+    }
+    lassign [slvt_counts] cells slvt
+    puts [format "slvt: %d of %d cells, %.2f %%" [llength $slvt] $cells [expr {100.0 * [llength $slvt] / $cells}]]
 }

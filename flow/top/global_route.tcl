@@ -41,6 +41,7 @@ balance_top_and_slices {estimate_parasitics -global_routing}
 even_clock_tree $clock_skew
 estimate_parasitics -global_routing
 delay_late_gates {estimate_parasitics -global_routing}
+delay_late_registers {estimate_parasitics -global_routing}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
