@@ -62,7 +62,7 @@ proc level_of {inst} {
     return top
 }
 
-# Constraints of the top
+# Constraints of the top, the grade's values first when GRADE names one
 # The slices' SRAMs get the derate of the slice's own constraints, twice the
 # cells', because their views are typical only. Levels that are only placed
 # have no clock trees yet, so their clocks stay ideal.
@@ -94,8 +94,9 @@ proc keep_top_sinks {command code result op} {
     rename ::clock_arrival::sinks ::clock_arrival::all_sinks
     proc ::clock_arrival::sinks {clock} { top_sinks $clock }
 }
+source flow/common/grade.tcl
 trace add execution source leave keep_top_sinks
-read_sdc constraints/lrm_top_$mode.sdc
+read_constraints constraints/lrm_top_$mode.sdc
 trace remove execution source leave keep_top_sinks
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
