@@ -8,7 +8,15 @@ HANDOFF_TOP_base ?= build/top/final
 HANDOFF_SLICE_eco ?= build/eco/slice/final
 HANDOFF_TOP_eco ?= build/eco/top/final
 HANDOFF_ECO_READY := $(and $(wildcard $(HANDOFF_SLICE_eco)/lrm_slice.odb),$(wildcard $(HANDOFF_TOP_eco)/lrm_top.odb))
-REVISION ?= base $(if $(HANDOFF_ECO_READY),eco)
+
+# The 1.5 GHz grade of the base revision, whose sessions read the grade's
+# constraints file ahead of each mode file
+HANDOFF_SLICE_grade_1500 ?= build/grade_1500/slice/final
+HANDOFF_TOP_grade_1500 ?= build/grade_1500/top/final
+HANDOFF_GRADE_grade_1500 := 1500
+HANDOFF_GRADE_READY := $(and $(wildcard $(HANDOFF_SLICE_grade_1500)/lrm_slice.odb),$(wildcard $(HANDOFF_TOP_grade_1500)/lrm_top.odb))
+
+REVISION ?= base $(if $(HANDOFF_ECO_READY),eco) $(if $(HANDOFF_GRADE_READY),grade_1500)
 
 # Sign-off runs of each level, whose parasitics the timing views carry, whose
 # worst slack the SDC check compares with, and whose drop analyses give the
@@ -18,6 +26,8 @@ HANDOFF_SIGNOFF_TOP_base ?= build/signoff/lrm_top
 HANDOFF_SIGNOFF_SLICE_base ?= build/signoff/lrm_slice
 HANDOFF_SIGNOFF_TOP_eco ?= build/signoff/lrm_top-eco
 HANDOFF_SIGNOFF_SLICE_eco ?= build/signoff/lrm_slice-eco
+HANDOFF_SIGNOFF_TOP_grade_1500 ?= build/signoff/lrm_top_1500
+HANDOFF_SIGNOFF_SLICE_grade_1500 ?= build/signoff/lrm_slice_1500
 
 .PHONY: handoff handoff-views pin-order-doc
 
@@ -27,7 +37,8 @@ handoff:
 	    $(if $(HANDOFF_SLICE_$(revision)),,$(error handoff: no folders for revision '$(revision)'))\
 	    $(MAKE) --no-print-directory handoff-views HANDOFF_SLICE=$(HANDOFF_SLICE_$(revision)) \
 	        HANDOFF_TOP=$(HANDOFF_TOP_$(revision)) HANDOFF_OUT=$(HANDOFF_DIR)/$(revision) \
-	        HANDOFF_SIGNOFF_TOP=$(HANDOFF_SIGNOFF_TOP_$(revision)) HANDOFF_SIGNOFF_SLICE=$(HANDOFF_SIGNOFF_SLICE_$(revision)) &&) true
+	        HANDOFF_SIGNOFF_TOP=$(HANDOFF_SIGNOFF_TOP_$(revision)) HANDOFF_SIGNOFF_SLICE=$(HANDOFF_SIGNOFF_SLICE_$(revision)) \
+	        $(if $(HANDOFF_GRADE_$(revision)),GRADE=$(HANDOFF_GRADE_$(revision))) &&) true
 
 # One revision
 # HANDOFF_SLICE and HANDOFF_TOP hold the final databases, DEF, GDS of each
@@ -62,8 +73,8 @@ handoff-views: $(HANDOFF_OUT)/MANIFEST.txt
 $(HANDOFF_OUT)/%: PNR_THREADS = 4
 
 HANDOFF_TCL := flow/handoff/libraries.tcl
-HANDOFF_SDC_slice := $(wildcard constraints/lrm_slice_*.sdc)
-HANDOFF_SDC_top := $(wildcard constraints/lrm_top_*.sdc)
+HANDOFF_SDC_slice := $(wildcard constraints/lrm_slice_*.sdc) $(GRADE_SDC) flow/common/grade.tcl
+HANDOFF_SDC_top := $(wildcard constraints/lrm_top_*.sdc) $(GRADE_SDC) flow/common/grade.tcl
 
 # $(call handoff_step,NAME,OUTPUTS,COMMAND): COMMAND with its output in
 # logs/NAME.log and its time in logs/times.txt. OUTPUTS are removed first, and

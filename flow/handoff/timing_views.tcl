@@ -39,7 +39,8 @@ close $output
 # The functional SDC, with the outside drivers and the derates taken out.
 # A driver on a port would be counted into every arc of the view, and the
 # level above derates the view's arcs itself. The chain ends keep their arcs,
-# which the level above times in shift mode.
+# which the level above times in shift mode. A grade's own file is read
+# first, as it stands.
 set view_sdc $handoff/work/sdc_$corner
 file mkdir $view_sdc
 foreach file [glob constraints/${design}_*.sdc] {
@@ -55,8 +56,9 @@ foreach file [glob constraints/${design}_*.sdc] {
     close $input
     close $output
 }
+source flow/common/grade.tcl
 set ::clock_tree_built 1
-read_sdc $view_sdc/${design}_func.sdc
+read_constraints $view_sdc/${design}_func.sdc
 set_propagated_clock [all_clocks]
 
 write_timing_model -library_name ${design}_$corner $handoff/lib/${design}_$corner.lib
