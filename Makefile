@@ -158,7 +158,7 @@ ci:
 # those folders are made from the placed databases, with parasitics estimated
 # from placement and ideal clocks in flat timing.
 .PHONY: check-scan check-xprop check-flat-timing check-utilization check-channel check-slvt check-clocks \
-        own-checks signoff
+        own-checks signoff signoff-grade
 
 CHECKS := $(BUILD)/checks
 CHECK_THREADS ?= 4
@@ -338,10 +338,40 @@ signoff:
 	$(MAKE) own-checks $(SIGNED_OFF_ECO) || status=1; \
 	exit $$status
 
-# The same runs under the release bars, where nothing may stand open
+# Sign-off of the 1.5 GHz grade at both levels from its GDS, then the own
+# checks on the same layouts with the grade's constraints. Its build and
+# checks lie in build/grade_1500 and its sign-off runs in build/signoff. The
+# frozen checks compare it with the released final layouts, so those must be
+# built first.
+SIGNOFF_GRADE := 1500
+GRADE_BUILD := build/grade_$(SIGNOFF_GRADE)
+SIGNED_OFF_GRADE := CHECK_SLICE_DB=$(GRADE_BUILD)/slice/final/lrm_slice.odb CHECK_TOP_DB=$(GRADE_BUILD)/top/final/lrm_top.odb \
+    CHECK_SLICE_OUT=build/signoff/lrm_slice_$(SIGNOFF_GRADE) CHECK_TOP_OUT=build/signoff/lrm_top_$(SIGNOFF_GRADE) \
+    FLAT_CLOCKS=propagated
+GRADE_FAILED := $(GRADE_BUILD)/checks/failed.txt
+
+# Once the grade is built, every part runs to its end. The sign-off runs
+# stand on lines of their own, since make -n runs every line that holds a
+# make, and they list a failure in a file for the last line.
+signoff-grade:
+	$(MAKE) GRADE=$(SIGNOFF_GRADE) slice-gds slice-views
+	$(MAKE) GRADE=$(SIGNOFF_GRADE) top-gds
+	@mkdir -p $(dir $(GRADE_FAILED)) && rm -f $(GRADE_FAILED)
+	$(call signoff_run,signoff/lrm_slice_$(SIGNOFF_GRADE).toml,$(SIGNOFF_BARS)) || echo lrm_slice_$(SIGNOFF_GRADE) >> $(GRADE_FAILED)
+	$(call signoff_run,signoff/lrm_top_$(SIGNOFF_GRADE).toml,$(SIGNOFF_BARS)) || echo lrm_top_$(SIGNOFF_GRADE) >> $(GRADE_FAILED)
+	@status=0; \
+	$(MAKE) GRADE=$(SIGNOFF_GRADE) own-checks $(SIGNED_OFF_GRADE) || status=1; \
+	if [ -s $(GRADE_FAILED) ]; then echo "signoff-grade: sign-off failed for $$(paste -sd' ' $(GRADE_FAILED))"; status=1; fi; \
+	exit $$status
+
+# The same runs under the release bars, where nothing may stand open, for
+# both grades
 .PHONY: release
 release:
-	$(MAKE) signoff SIGNOFF_BARS=--release
+	@status=0; \
+	$(MAKE) signoff SIGNOFF_BARS=--release || status=1; \
+	$(MAKE) signoff-grade SIGNOFF_BARS=--release || status=1; \
+	exit $$status
 
 # ECO revision sources
 # The ECO's RTL changes stand as patches in eco/, applied to a copy of rtl/ so
