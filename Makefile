@@ -157,7 +157,7 @@ ci:
 # (layout/final.v, parasitics/CORNER.spef). Until the levels are signed off,
 # those folders are made from the placed databases, with parasitics estimated
 # from placement and ideal clocks in flat timing.
-.PHONY: check-scan check-xprop check-flat-timing check-utilization check-channel check-slvt check-clocks \
+.PHONY: check-scan check-scan-inputs check-xprop check-flat-timing check-utilization check-channel check-slvt check-clocks \
         own-checks signoff signoff-grade
 
 CHECKS := $(BUILD)/checks
@@ -295,6 +295,11 @@ define check_layout
     exit $$status
 endef
 
+# Chain inputs of the slice: read only by scan flops' SI pins that scan_en
+# deselects, which the functional constraints rely on
+check-scan-inputs: $(CHECK_SLICE_NETLIST)
+	python3 flow/checks/scan_in_loads.py $(CHECK_SLICE_NETLIST)
+
 check-utilization:
 	$(call check_layout,utilization,CHECK_DB=$(CHECK_SLICE_DB) CHECK_LIMIT=$(UTILIZATION_LIMIT),flow/checks/utilization.tcl)
 
@@ -308,7 +313,7 @@ check-slvt:
 	    CHECK_REPORT=$(CHECKS)/layout/slvt_top.txt CHECK_SLICE_REPORT=$(CHECKS)/layout/slvt_slice.txt,flow/checks/slvt_share.tcl)
 
 # Every own check, each run to its end
-OWN_CHECKS := check-utilization check-channel check-slvt check-scan check-xprop check-flat-timing check-clocks
+OWN_CHECKS := check-utilization check-channel check-slvt check-scan check-scan-inputs check-xprop check-flat-timing check-clocks
 $(OWN_CHECKS): PNR_THREADS = $(CHECK_THREADS)
 
 own-checks:

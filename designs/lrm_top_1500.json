@@ -89,7 +89,8 @@
     "config": "Makefile",
     "sdc": [
       "constraints/grade_1500.sdc",
-      "constraints/lrm_top_func.sdc"
+      "constraints/lrm_top_func.sdc",
+      "constraints/grade_1500_lrm_top_func.sdc"
     ]
   },
   "goal": {

@@ -7,7 +7,7 @@ design = "designs/lrm_top_1500.json"
 # functional mode and scan shift, the grade's values read first
 [[mode]]
 name = "func"
-sdc = ["constraints/grade_1500.sdc", "constraints/lrm_top_func.sdc"]
+sdc = ["constraints/grade_1500.sdc", "constraints/lrm_top_func.sdc", "constraints/grade_1500_lrm_top_func.sdc"]
 
 [[mode]]
 name = "shift"

@@ -8,7 +8,21 @@ if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
     if {![file exists $grade_sdc]} { error "grade $::env(GRADE): $grade_sdc does not exist" }
 }
 
+# A grade may add to a mode file in constraints/grade_GRADE_MODEFILE, read
+# after it
+proc constraint_files {sdc} {
+    set files {}
+    if {$::grade_sdc ne ""} {
+        lappend files $::grade_sdc
+    }
+    lappend files $sdc
+    if {$::grade_sdc ne ""} {
+        set addition constraints/grade_$::env(GRADE)_[file tail $sdc]
+        if {[file exists $addition]} { lappend files $addition }
+    }
+    return $files
+}
+
 proc read_constraints {sdc} {
-    if {$::grade_sdc ne ""} { read_sdc $::grade_sdc }
-    read_sdc $sdc
+    foreach file [constraint_files $sdc] { read_sdc $file }
 }

@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] netlist_session.tcl]
 set mode $::env(MODE)
 set project_sdc constraints/${design}_$mode.sdc
 source flow/common/grade.tcl
-set sources [join [concat $grade_sdc $project_sdc] " and "]
+set sources [join [constraint_files $project_sdc] " and "]
 file mkdir $handoff/sdc $handoff/work
 
 # The port delays count from the register nearest the mean clock arrival, which

@@ -3,7 +3,7 @@
 
 TOP_BUILD := $(BUILD)/top
 TOP_RTL := $(wildcard rtl/common/*.sv rtl/top/*.sv) $(if $(GRADE_PATCHES),$(GRADE_RTL_STAMP))
-TOP_SDC := $(wildcard constraints/lrm_top_*.sdc) $(GRADE_SDC) $(if $(GRADE),$(wildcard constraints/grade_$(GRADE)_synth.sdc))
+TOP_SDC := $(wildcard constraints/lrm_top_*.sdc) $(GRADE_SDC) $(if $(GRADE),$(wildcard constraints/grade_$(GRADE)_synth.sdc constraints/grade_$(GRADE)_lrm_top_*.sdc))
 TOP_NETLIST := $(TOP_BUILD)/synth/lrm_top.v
 
 # Slice views
