@@ -237,6 +237,14 @@ proc delay_late_gates {parasitics} {
 set hold_margin 10
 set setup_margin 5
 
+# Sign-off's extraction read the grade's scan enable tree 5% over its
+# 0.32 ns slew limit, so the grade's repair on global routes keeps a tenth of
+# each limit in hand.
+set design_margins {}
+if {$grade_steps} {
+    set design_margins {-slew_margin 10 -cap_margin 10}
+}
+
 # The slices' scan inputs, which come straight from the top's ports, read up
 # to 24 ps worse for hold on the sign-off extraction than on the estimates,
 # so the scan shift repair aims further.
