@@ -47,6 +47,10 @@ def main():
         report = json.load(handle)
     if report.get("top") != design:
         refuse(f"the run in {run} signs off {report.get('top')}, not {design}")
+    if "not_run" not in report:
+        refuse(f"the report of {run} does not say which checks were left out")
+    if report["not_run"]:
+        refuse(f"the run in {run} left out {', '.join(report['not_run'])}, so it is a partial run")
 
     # Layout. The parasitics are extracted from the run's own export of the
     # DEF, and the report names the DEF it read with its checksum.
