@@ -7,8 +7,8 @@ proc bounded_skew_tree {buffers root skew} {
 }
 
 # Slew, capacitance and fanout repair, nets of case-analysis ports included
-proc limit_repair_with_case_ports {} {
-    repair_design -case_ports
+proc limit_repair_with_case_ports {args} {
+    repair_design -case_ports {*}$args
 }
 
 # Failing paths of each register, as JSON
