@@ -237,12 +237,29 @@ proc delay_late_gates {parasitics} {
 set hold_margin 10
 set setup_margin 5
 
-# Sign-off's extraction read the grade's scan enable tree 5% over its
-# 0.32 ns slew limit, so the grade's repair on global routes keeps a tenth of
-# each limit in hand.
-set design_margins {}
+# Repair on global routes
+# Case analysis holds scan_en and test_mode in both modes, which hides the
+# slew on their trees from repair, and sign-off read the grade's scan_en
+# tree at up to 0.456 ns against its 0.32 ns limit. The grade repairs with
+# both inputs free for that step, and a tenth of each limit in hand.
+proc repair_design_on_routes {} {
+    global grade_steps
+    if {$grade_steps} {
+        set held [get_ports {scan_en test_mode}]
+        unset_case_analysis $held
+        limit_repair_with_case_ports -slew_margin 10 -cap_margin 10
+        set_case_analysis 0 $held
+    } else {
+        repair_design
+    }
+}
+
+# Sign-off's extraction read the grade's boundary and record paths up to
+# 11 ps slower than the flow's on routed wires, so the grade's repair there
+# aims further.
+set routed_setup_margin $setup_margin
 if {$grade_steps} {
-    set design_margins {-slew_margin 10 -cap_margin 10}
+    set routed_setup_margin 10
 }
 
 # The slices' scan inputs, which come straight from the top's ports, read up

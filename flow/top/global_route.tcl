@@ -42,7 +42,7 @@ even_clock_tree $clock_skew
 estimate_parasitics -global_routing
 delay_late_gates {estimate_parasitics -global_routing}
 delay_late_registers {estimate_parasitics -global_routing}
-repair_design {*}$design_margins
+repair_design_on_routes
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
