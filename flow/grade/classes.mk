@@ -1,4 +1,5 @@
-# Timing classes and drop of the 1.5 GHz grade on the released layouts
+# Timing classes and drop of the 1.5 GHz grade on the released layouts, and
+# the slice's input budgets on the grade's own
 # Included by the root Makefile after tools/tools.mk. GRADE_RELEASE names the
 # checkout whose build folder holds the released layouts and their sign-off
 # runs, GRADE_CLASSES the output folder and GRADE_IR the drop run's folder.
@@ -28,7 +29,7 @@ GRADE_HOLD_KEEP := 20
 # each level, to show that it agrees with sign-off.
 grade_timer = $(1) -threads $(GRADE_THREADS) -no_splash $(if $(filter openroad,$(1)),-no_init )-exit $(2)
 
-.PHONY: grade-classes grade-against grade-ir
+.PHONY: grade-classes grade-against grade-ir grade-budgets
 
 # Constraints at each period, and the sequential views as sign-off mends them
 $(GRADE_CLASSES)/sdc/%/stamp: $(wildcard constraints/*.sdc) $(GRADE_DIR)/grade_sdc.tcl
@@ -136,6 +137,94 @@ $(foreach period,$(GRADE_RELEASED_PERIOD) $(GRADE_PERIOD),$(eval $(call grade_ta
 
 grade-classes: $(GRADE_AGAINST) $(foreach period,$(GRADE_RELEASED_PERIOD) $(GRADE_PERIOD),$(GRADE_CLASSES)/classes_$(period).txt) \
         $(GRADE_BUDGETS)/hold_room.txt
+
+# Slice input budgets derived again from the grade's own layouts
+# The sessions time the grade's sign-off runs at 666 ps, each level with the
+# constraints that its sign-off configuration lists for the mode. Those paths
+# count from the configuration's project root, so the configurations of a
+# release clone give that clone's constraints.
+GRADE_OWN_SLICE_RUN ?= build/signoff/lrm_slice_1500
+GRADE_OWN_TOP_RUN ?= build/signoff/lrm_top_1500
+GRADE_OWN_SLICE_VIEWS ?= build/grade_1500/slice/views
+GRADE_OWN_SLICE_CONFIG ?= signoff/lrm_slice_1500.toml
+GRADE_OWN_TOP_CONFIG ?= signoff/lrm_top_1500.toml
+GRADE_OWN ?= build/grade_1500/budgets
+GRADE_OWN_RUNS := $(GRADE_OWN)/runs
+
+$(GRADE_OWN)/sdc/slice_%.txt: $(GRADE_OWN_SLICE_CONFIG) $(wildcard $(dir $(GRADE_OWN_SLICE_CONFIG))../constraints/*.sdc) \
+        $(GRADE_DIR)/mode_sdc.py
+	@mkdir -p $(@D)
+	python3 $(GRADE_DIR)/mode_sdc.py $(GRADE_OWN_SLICE_CONFIG) $* > $@.part
+	@mv $@.part $@
+
+$(GRADE_OWN)/sdc/top_%.txt: $(GRADE_OWN_TOP_CONFIG) $(wildcard $(dir $(GRADE_OWN_TOP_CONFIG))../constraints/*.sdc) \
+        $(GRADE_DIR)/mode_sdc.py
+	@mkdir -p $(@D)
+	python3 $(GRADE_DIR)/mode_sdc.py $(GRADE_OWN_TOP_CONFIG) $* > $@.part
+	@mv $@.part $@
+
+$(GRADE_OWN)/seq/stamp: flow/common/seq_views.sh
+	bash flow/common/seq_views.sh $(@D)
+	@touch $@
+
+# $(call grade_own_session,FOLDER,TIMER,LEVEL,MODE,CORNER,EXTRA_SDC,HOLD_KEEP):
+# one session on the grade's own layouts, as grade_session above
+define grade_own_session
+$(1)/summary.txt: $(GRADE_OWN)/sdc/$(if $(filter slice,$(3)),slice,top)_$(4).txt $(GRADE_OWN)/seq/stamp $(GRADE_SCRIPTS) $(6) \
+        $(if $(filter flat,$(3)),$(GRADE_OWN_RUNS)/openroad/slice_$(4)_$(5)/summary.txt)
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	GRADE_LEVEL=$(3) GRADE_MODE=$(4) GRADE_CORNER=$(5) GRADE_OUT=$$(@D) \
+	GRADE_SDC_LIST=$(GRADE_OWN)/sdc/$(if $(filter slice,$(3)),slice,top)_$(4).txt GRADE_SEQ_VIEWS=$(GRADE_OWN)/seq GRADE_EXTRA_SDC=$(6) \
+	GRADE_SLICE=$(GRADE_OWN_SLICE_RUN) GRADE_TOP=$(GRADE_OWN_TOP_RUN) GRADE_SLICE_VIEWS=$(GRADE_OWN_SLICE_VIEWS) \
+	GRADE_SETUP_KEEP=$(GRADE_SETUP_KEEP) GRADE_HOLD_KEEP=$(or $(strip $(7)),$(GRADE_HOLD_KEEP)) \
+	GRADE_PORTS=$(if $(filter flat,$(3)),$(GRADE_OWN_RUNS)/openroad/slice_$(4)_$(5)/ports.tsv) \
+	    $$(call grade_timer,$(2),$(GRADE_DIR)/endpoints.tcl) > $$(@D)/session.log 2>&1 || { tail -n 5 $$(@D)/session.log; exit 1; }
+	@sed -n 1,4p $$@
+endef
+
+$(foreach corner,$(GRADE_CORNERS),\
+  $(eval $(call grade_own_session,$(GRADE_OWN_RUNS)/openroad/slice_func_$(corner),openroad,slice,func,$(corner),,\
+    $(if $(filter FF,$(corner)),$(GRADE_WIDE_HOLD_KEEP))))\
+  $(eval $(call grade_own_session,$(GRADE_OWN_RUNS)/sta/flat_func_$(corner),sta,flat,func,$(corner),,\
+    $(if $(filter FF,$(corner)),$(GRADE_WIDE_HOLD_KEEP)))))
+
+# The slice's sessions against its sign-off run, which read the same files
+$(GRADE_OWN)/against_signoff.txt: $(foreach corner,$(GRADE_CORNERS),$(GRADE_OWN_RUNS)/openroad/slice_func_$(corner)/summary.txt) \
+        $(GRADE_DIR)/against_signoff.py
+	@rm -f $@ $@.part
+	@status=0; \
+	for corner in $(GRADE_CORNERS); do \
+	    python3 $(GRADE_DIR)/against_signoff.py $(GRADE_BOUND_PS) "openroad slice_func_$$corner" \
+	        $(GRADE_OWN_RUNS)/openroad/slice_func_$$corner $(GRADE_OWN_SLICE_RUN)/timing/func/$$corner >> $@.part || status=1; \
+	done; \
+	cat $@.part; \
+	[ $$status -eq 0 ] && mv $@.part $@
+
+$(GRADE_OWN)/derived_min.sdc: $(foreach corner,$(GRADE_CORNERS),$(GRADE_OWN_RUNS)/sta/flat_func_$(corner)/summary.txt) \
+        $(GRADE_DIR)/derive_budgets.py
+	@rm -f $@
+	@python3 $(GRADE_DIR)/derive_budgets.py --slice-late $(GRADE_OWN_RUNS)/openroad/slice_func_SS/ports.tsv \
+	    --flat-late $(GRADE_OWN_RUNS)/sta/flat_func_SS/ports.tsv \
+	    --slice-early $(GRADE_OWN_RUNS)/openroad/slice_func_FF/ports.tsv \
+	    --flat-early $(GRADE_OWN_RUNS)/sta/flat_func_FF/ports.tsv \
+	    --table $(GRADE_OWN)/budgets.tsv --sdc $@ > $(GRADE_OWN)/budgets.txt; \
+	    status=$$?; cat $(GRADE_OWN)/budgets.txt; exit $$status
+
+# The slice at FF with the derived minimum budgets, and what they give back
+# of the beat's setup through its hold buffers
+GRADE_OWN_DERIVED_RUN := $(GRADE_OWN)/derived/slice_func_FF
+$(eval $(call grade_own_session,$(GRADE_OWN_DERIVED_RUN),openroad,slice,func,FF,$(GRADE_OWN)/derived_min.sdc,$(GRADE_WIDE_HOLD_KEEP)))
+
+$(GRADE_OWN)/hold_room.txt: $(GRADE_OWN_DERIVED_RUN)/summary.txt $(GRADE_DIR)/hold_room.py
+	@python3 $(GRADE_DIR)/hold_room.py --setup $(GRADE_OWN_RUNS)/openroad/slice_func_SS/endpoints.tsv \
+	    --flat-setup $(GRADE_OWN_RUNS)/sta/flat_func_SS/endpoints.tsv \
+	    --released-hold $(GRADE_OWN_RUNS)/openroad/slice_func_FF/endpoints.tsv \
+	    --derived-hold $(GRADE_OWN_DERIVED_RUN)/endpoints.tsv \
+	    --flat-hold $(GRADE_OWN_RUNS)/sta/flat_func_FF/endpoints.tsv --keep $(GRADE_HOLD_MARGIN) > $@.part; \
+	    status=$$?; cat $@.part; [ $$status -eq 0 ] && mv $@.part $@
+
+grade-budgets: $(GRADE_OWN)/against_signoff.txt $(GRADE_OWN)/hold_room.txt
 
 # Static drop of the released top at the grade's clock and SRAM powers, from
 # a scratch copy of its sign-off configuration

@@ -1,4 +1,4 @@
-# One released level, or the top with its slices flat, at one corner and mode as sign-off times it
+# One level of a grade's layouts, or the top with its slices flat, at one corner and mode as sign-off times it
 # GRADE_LEVEL is slice, top or flat. GRADE_SLICE and GRADE_TOP hold a level's
 # layout/final.v and parasitics/CORNER.spef as sign-off writes them.
 
@@ -146,8 +146,18 @@ set ::SIGNOFF_CORNER $corner
 set ::SIGNOFF_MODE $mode
 set ::SIGNOFF_ROLE [dict get {SS slow TT typical FF fast} $corner]
 foreach name {SIGNOFF_CORNER SIGNOFF_MODE SIGNOFF_ROLE} { set ::env($name) [set ::$name] }
-set sdc_level [expr {$level eq "slice" ? "slice" : "top"}]
-source $::env(GRADE_SDC)/lrm_${sdc_level}_$mode.sdc
+if {[info exists ::env(GRADE_SDC_LIST)] && $::env(GRADE_SDC_LIST) ne ""} {
+    # A level's own sign-off run reads the files that its configuration lists
+    # for the mode, one a line in GRADE_SDC_LIST.
+    set handle [open $::env(GRADE_SDC_LIST)]
+    set files [split [string trim [read $handle]] \n]
+    close $handle
+    if {![llength $files]} { error "$::env(GRADE_SDC_LIST) lists no constraints" }
+    foreach file $files { source $file }
+} else {
+    set sdc_level [expr {$level eq "slice" ? "slice" : "top"}]
+    source $::env(GRADE_SDC)/lrm_${sdc_level}_$mode.sdc
+}
 if {[info exists ::env(GRADE_EXTRA_SDC)] && $::env(GRADE_EXTRA_SDC) ne ""} {
     source $::env(GRADE_EXTRA_SDC)
 }
