@@ -59,6 +59,20 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
+# 1.5 GHz grade: M8 straps midway
+# At the grade's SRAM powers the released grid dropped 2.05% on VDD, and
+# the slices' pins read up to 13.3 mV, since their M7 straps meet M8 only
+# every 21.6 um. The grade adds M8 straps midway between the core's, in a
+# grid of their own that joins them to M7 alone. M9 and its V8 cuts must stay
+# as released, and sign-off's frozen check counts a new V8 cut as a change
+# of M9.
+set grade_straps [expr {[info exists ::env(GRADE)] && $::env(GRADE) eq "1500"}]
+if {$grade_straps} {
+    define_pdn_grid -name grade_m8 -voltage_domains CORE
+    add_pdn_stripe -grid grade_m8 -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 14.8
+    add_pdn_connect -grid grade_m8 -layers {M7 M8}
+}
+
 # Slices: their M6 supply pins meet M7 straps three times as dense as the
 # spine's, in step with them. At the spine's pitch of 10.8 um the drop to the
 # slices' pins read 3.4% on VDD.
@@ -87,6 +101,17 @@ define_pdn_grid -name delay_line -macro -cells fakeregfile_128x64 -voltage_domai
 add_pdn_stripe -grid delay_line -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 1.7 -number_of_straps 5
 add_pdn_connect -grid delay_line -layers {M4 M5}
 add_pdn_connect -grid delay_line -layers {M5 M6}
+
+# 1.5 GHz grade: M7 straps over the delay line
+# The spine's M7 straps pass beside the west half, not over it, so at the
+# grade its current ran about 5 um along M6 to reach them, which made it the
+# worst spot on both rails (14.4 mV on VDD). Two pairs over each half take its
+# M6 straps straight up to M8.
+if {$grade_straps} {
+    add_pdn_stripe -grid delay_line -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 1.0
+    add_pdn_connect -grid delay_line -layers {M6 M7} -cut_pitch 0.078
+    add_pdn_connect -grid delay_line -layers {M7 M8}
+}
 
 pdngen
 foreach keep_out $keep_outs {
