@@ -496,3 +496,128 @@ proc recover_slvt {margin} {
     lassign [slvt_counts] cells slvt
     puts [format "slvt: %d of %d cells, %.2f %%" [llength $slvt] $cells [expr {100.0 * [llength $slvt] / $cells}]]
 }
+
+# Record selects beside their registers
+# In the 1.5 GHz grade rec_ready is the last select of every record
+# register, but the placer may draw that select towards its earlier inputs:
+# on one routed top a select stood 77 um north of its register, so rec_ready
+# ran past the register to it and back, and sign-off read that end 0.4 ps
+# short. After the routed repair, each record register that still has less
+# than the margin gets its select, and any buffers between, set on its own
+# location, and the moved cells are legalized and routed again.
+proc record_selects {margin} {
+    set block [ord::get_db_block]
+    set cells {}
+    foreach pin [get_fanout -from [get_ports rec_ready] -endpoints_only -flat] {
+        set slack [get_property $pin slack_max]
+        if {$slack eq "INF" || $slack >= $margin} continue
+        set inst [$block findInst [get_full_name [get_property $pin instance]]]
+        if {$inst eq "NULL" || ![string match *DF* [[$inst getMaster] getName]]} continue
+        lassign [$inst getLocation] x y
+        set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+        while {$net ne "NULL"} {
+            set driver ""
+            foreach candidate [$net getITerms] {
+                if {[$candidate isOutputSignal]} { set driver $candidate }
+            }
+            if {$driver eq ""} break
+            set gate [$driver getInst]
+            set master [[$gate getMaster] getName]
+            if {[string match *DF* $master] || [[$gate getMaster] isBlock] || [$gate isFixed]} break
+            lappend cells [list $gate $x $y]
+            if {![string match BUF* $master]} break
+            set net [[$gate findITerm A] getNet]
+        }
+    }
+    return $cells
+}
+
+proc eco_record_selects {margin rules drc_report} {
+    global grade_steps
+    if {!$grade_steps} return
+    set cells [record_selects $margin]
+    puts "record selects: [llength $cells] cells to move beside their registers"
+    if {![llength $cells]} return
+    global_route -start_incremental
+    foreach entry $cells {
+        lassign $entry gate x y
+        $gate setLocation $x $y
+    }
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $drc_report -verbose 1
+    routed_extraction $rules
+    puts [format "record selects moved: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+
+# Port registers' clocks
+# Sign-off holds the registers on port paths within 5% of the period of
+# the registers' mean clock arrival, 33.3 ps in the 1.5 GHz grade, and the
+# evened tree left two of them 37.8 ps late. After the routed repair a port
+# register clocked more than port_clock_reach after the mean gets a leaf
+# buffer of its own on the net ahead of its leaf, which the leaf's other
+# registers keep. Hung on that net directly, one input register came 44 ps
+# earlier and its input path missed, and behind an LVT buffer the registers
+# stayed 33 ps late, so the buffer is SLVT. The changed nets are routed
+# again.
+set port_clock_reach 28.0
+
+proc port_registers {} {
+    set block [ord::get_db_block]
+    set names {}
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni {clk reg_clk}} { lappend inputs $port }
+    }
+    # Both walks also return the ports they start from, which have no instance
+    foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                     [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+        if {[catch {get_property $pin instance} inst]} continue
+        dict set names [get_full_name $inst] 1
+    }
+    set registers {}
+    foreach name [dict keys $names] {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [string match *DF* [[$inst getMaster] getName]]} { lappend registers $inst }
+    }
+    return $registers
+}
+
+proc eco_port_register_clocks {rules drc_report} {
+    global grade_steps port_clock_reach
+    if {!$grade_steps} return
+    set mean [top_mean_arrival]
+    set moves {}
+    foreach inst [port_registers] {
+        set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+        if {$arrival <= $mean + $port_clock_reach} continue
+        set clock_pin [$inst findITerm CLK]
+        set leaf ""
+        foreach iterm [[$clock_pin getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set leaf [$iterm getInst] }
+        }
+        if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} continue
+        lappend moves [list $clock_pin [[$leaf findITerm A] getNet]]
+        puts [format "%s: clocked at %.1f ps, the mean at %.1f ps, moved ahead of %s" \
+            [$inst getName] $arrival $mean [$leaf getName]]
+    }
+    if {![llength $moves]} return
+    global_route -start_incremental
+    foreach move $moves {
+        lassign $move clock_pin net
+        $clock_pin disconnect
+        $clock_pin connect $net
+        set name [[$clock_pin getInst] getName]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [list $name/CLK] \
+            -buffer_name clkbuf_port -net_name clknet_port
+    }
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $drc_report -verbose 1
+    routed_extraction $rules
+    foreach move $moves {
+        set name [[[lindex $move 0] getInst] getName]
+        puts [format "%s: clocked at %.1f ps" $name [get_property [get_pins $name/CLK] arrival_max_rise]]
+    }
+    puts [format "port registers moved: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+}

@@ -41,6 +41,8 @@ puts [format "tree evened: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] 
 # Setup and hold are read again at SS and FF on the router's wires, and each
 # round of repair is routed and extracted anew.
 routed_timing_closure $routed_setup_margin $hold_margin $rules $drc_report
+eco_record_selects $routed_setup_margin $rules $drc_report
+eco_port_register_clocks $rules $drc_report
 recover_slvt $routed_setup_margin
 
 # Extraction drops the router's metal patches, so the database is routed once
