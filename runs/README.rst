@@ -280,6 +280,28 @@ area is standard cells without taps, in um2; utilization is the flow's.
      -
      - 50,110, 45,147
      - 55.9%
+   * - `grade_1500_top_closure`_
+     - grade top
+     - a423bbb
+     - whole sign-off at 666 ps
+     - +4.9 (sign-off); flat -12.9
+     - 0
+     - +10.0 (sign-off); flat shift -5.3
+     - 0
+     - 0
+     - 44,933
+     -
+   * - `grade_1500_grid`_
+     - grade top
+     - 80a5f59
+     - routing, drop
+     - +4.4
+     - 0
+     - +10.1
+     - 0
+     - 0
+     -
+     -
 
 .. _slice_first_synthesis: slice_first_synthesis.rst
 .. _top_second_route: top_second_route.rst
@@ -300,3 +322,5 @@ area is standard cells without taps, in um2; utilization is the flow's.
 .. _grade_1500_classes: grade_1500_classes.rst
 .. _worst_paths_1_0: worst_paths_1_0.rst
 .. _grade_1500_first_build: grade_1500_first_build.rst
+.. _grade_1500_top_closure: grade_1500_top_closure.rst
+.. _grade_1500_grid: grade_1500_grid.rst
