@@ -239,10 +239,10 @@ The interface or the plan now settles each of them.
 
 The plan's 1.5 GHz grade section and the grade's limits were reviewed in the
 same way, against the grade's budgets and the figures of the released
-layouts. The plan now holds the fix of each case below. No layout of the
-grade has been built yet, so the last column also gives what the runs on the
-released layouts measured, and it says where a fix is covered only by the
-plan until the grade's own runs are made.
+layouts. The plan now holds the fix of each case below. The last column gives
+what the runs on the released layouts measured and the grade's own runs that
+cover each fix (run records "1.5 GHz grade: first build at 666 ps", "1.5 GHz
+grade: closing the top" and "1.5 GHz grade: the top's grid under M9").
 
 .. list-table::
    :header-rows: 1
@@ -266,8 +266,10 @@ plan until the grade's own runs are made.
        like it, applied to a copy of the RTL), and states the top's SLVT
        room.
      - The failing case is measured in "1.5 GHz grade: timing classes on the
-       released layouts" (253 endpoints, worst -39.8 ps). The fix is covered
-       only by the plan. The grade's top has not been timed or signed off.
+       released layouts" (253 endpoints, worst -39.8 ps). The fix, on the
+       grade's copy of the RTL, is proved equal to the released record unit
+       by ``make GRADE=1500 grade-rtl-equivalence`` and judged in the grade's
+       top sign-off (record "1.5 GHz grade: closing the top").
    * - G2
      - The boundary paths do not close by budget. Through the plan's wire
        estimates the beat into a slice needs 395 + 281 = 676 ps and the hit
@@ -282,8 +284,11 @@ plan until the grade's own runs are made.
      - Flat timing at SS and FF at 666 ps on the released layouts, in the
        same record: the exchange -41.2 ps, the beat -37.0 ps and the hit path
        -14.5 ps at SS, hold +7.06 ps at FF, and the slice's input budgets
-       derived from those arrivals. The changes are covered only by the plan
-       until the grade's own flat timing runs.
+       derived from those arrivals. ``make grade-budgets`` derived the
+       budgets again on the grade's own layouts (the plan's Slice port
+       budgets). The flat timing check passed at 666 ps on build e of "1.5
+       GHz grade: closing the top" (+4.0 ps), and fails on the final build
+       (-12.9 ps on the exchange into ``u_slice_2``), so G2 is still open.
    * - G3
      - The slice fills 55.64% of a fixed outline against 56%, which leaves
        about 198 um² of cells, while the released flow grew the slice's cell
@@ -295,8 +300,8 @@ plan until the grade's own runs are made.
      - Vt swap first, since the R, L and SL cells share footprints. The SRAMs
        keep their early clocks, and hold buffers are counted against the
        198 um².
-     - Only the plan. The utilization check on the grade's routed slice will
-       cover it, and it has not run.
+     - The utilization check on the grade's routed slice (55.86% of 56%)
+       and its SLVT share (6.43%), in the grade's own checks.
    * - G4
      - The grade's SRAM powers were rounded down (3.2 and 1.6 mW where the
        1.4 GHz figures scaled by 714/666 give 3.216 and 1.608 mW), which
@@ -305,8 +310,9 @@ plan until the grade's own runs are made.
      - 3.22, 5.4 and 1.61 mW, rounded up, in the grade's limits.
      - The top's drop run at those powers in the same record, with each
        slice at an estimated power that counts its SRAMs at 3.22 mW: 2.049%
-       on ``VDD``, which fails, and 1.981% on ``VSS``. The slice's own drop
-       at 3.22 mW has not been run.
+       on ``VDD``, which fails, and 1.981% on ``VSS``. The grade's slice
+       dropped 0.860% of its 1% at 3.22 mW, and the grade's top, with its
+       grid under M9 strengthened, 1.621% and 1.460% of its 2%.
    * - G5
      - A maximum on die area alone lets a smaller or reshaped outline pass,
        and nothing held the pins that the drop-in needs.
@@ -318,5 +324,5 @@ plan until the grade's own runs are made.
      - Sign-off's goals on die width and height, which passed at both levels
        in "Release 1.0 under the release bars" and stand in the grade's
        limits.
-       The frozen checks of the grade's configurations have not run, so the
-       pins, the pin order and M9 are covered only by the plan.
+       The frozen checks of both grade configurations passed in the grade's
+       sign-off runs, with M9 unchanged at the top.

@@ -1233,10 +1233,9 @@ at 1.5 GHz, still at one 16-byte beat a cycle. The grade is a new build of the
 base revision on the released floorplan, and it must drop into the same place
 in the chip. Its function is the base revision's, judged by the same
 testbench, and it must still reach 99% of 16 probes a cycle on the workload.
-The ECO revision is not built at this grade. Nothing of the grade has been
-closed yet. This section gives its budgets, the classes of paths that fail
-when the released layouts are timed at its clock, and the fix that we plan
-for each.
+The ECO revision is not built at this grade. This section gives its
+budgets, the classes of paths that fail when the released layouts are timed
+at its clock, and what fixed each (see `What closed the grade`_).
 The cases G1 to G5 named here are those of the 1.5 GHz grade section of the
 Neligh-LRM design review.
 
@@ -1403,10 +1402,12 @@ budgets are derived from the arrivals at its pins that flat timing measures.
 The maximum is the latest arrival at SS and the minimum the earliest at FF,
 over all four slices, each against the slice's reference register.
 
-The figures below come from the released layouts timed at 666 ps (run record
-"1.5 GHz grade: timing classes on the released layouts"). They will be
-derived again from the grade's own flat timing once its layouts route, and
-the slice's constraints will take those.
+The figures below come first from the released layouts timed at 666 ps (run
+record "1.5 GHz grade: timing classes on the released layouts"), and then
+from the grade's own layouts: ``make grade-budgets`` on the sign-off run of
+the grade's slice (first build) and of the grade's top at build e of the run
+record "1.5 GHz grade: closing the top". In that flat timing the slice
+sessions gave sign-off's worst setup and hold within 0.01 ps.
 
 .. list-table::
    :header-rows: 1
@@ -1438,8 +1439,50 @@ the slice's constraints will take those.
      - 10 ps
      - 38.6 ps (``u_slice_2``)
 
-The beat's derived minimum is the released 10 ps, so a budget alone gives
-back none of the beat's hold buffers. ``rst_n`` arrives far earlier than its
+On the grade's own layouts the derived figures are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 22 16 24
+
+   * - Inputs
+     - Maximum in use
+     - Maximum derived
+     - Minimum in use
+     - Minimum derived
+   * - Beat
+     - 400 ps
+     - 354.7 ps (``u_slice_3``)
+     - 10 ps
+     - 18.6 ps (``u_slice_0``)
+   * - All fingerprints
+     - 280 ps
+     - 333.4 ps (``u_slice_2``)
+     - 10 ps
+     - 17.6 ps (``u_slice_0``)
+   * - Register bus
+     - 280 ps
+     - 302.2 ps (``u_slice_0``)
+     - 10 ps
+     - 39.3 ps (``u_slice_1``)
+   * - ``rst_n``
+     - 280 ps
+     - 183.4 ps (``u_slice_1``)
+     - 10 ps
+     - 36.9 ps (``u_slice_2``)
+
+The grade's slice keeps the budgets in use. Flat timing of the grade passed
+at 666 ps with them on build e, but not on the final build (G2), and a slice
+built to the derived budgets would be a new slice layout with its own
+sign-off. The fingerprints and the register bus arrive 53.4 and 22.2 ps later
+than their maximum, so the slice's own timing of those inputs is optimistic
+by that much, and flat timing is the figure that counts for them. The beat
+arrives 45 ps earlier than its budget, and its derived minimum of 18.6 ps
+would free the beat's hold buffers on 79 of its 128 bits with 15 ps of hold
+kept (``hold_room.txt`` of the same run).
+
+On the released layouts the beat's derived minimum is the released 10 ps, so
+a budget alone gives back none of the beat's hold buffers. ``rst_n`` arrives far earlier than its
 budget says, which is why the slice's reset class fails alone and passes flat.
 The exchange and the register bus arrive later than their budgets allow, and
 the slice's own timing of them has been optimistic. The output budgets
@@ -1604,21 +1647,71 @@ In the order that we plan to apply them, the fixes are:
 Each idea is judged at placement or global route, and the grade is routed in
 detail only with no overflow and timing nearly met.
 
+What closed the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+The slice closed with the flow's own repair at 666 ps, by Vt swap (6.4%
+SLVT) within its area (55.86% of 56%), with the SRAMs' clock advance kept
+(run record "1.5 GHz grade: first build at 666 ps"). At the top each fix
+was taken at a class's cause and judged at global route and in sign-off's
+own checks (run records "1.5 GHz grade: closing the top" and "1.5 GHz grade:
+the top's grid under M9"):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Class
+     - What closed it
+   * - Verify engine, register block, ingress, candidate (logic)
+     - Synthesis times the grade 5% later than layout, from a file that only
+       synthesis reads.
+   * - ``rec_ready`` to the record registers (G1)
+     - RTL on the grade's copy: ``rec_ready`` is the last select of every
+       record register, proved equal to the released record unit. The shift
+       repair's 30 ps hold margin no longer pads the stream inputs' data
+       pins. Leaves whose registers miss and whose outputs have room are
+       clocked up to 25 ps later. A select left far from its register is set
+       beside it by a scripted ECO after the routed repair.
+   * - Boundary paths, beat, exchange and hits (G2)
+     - Not closed. Flat timing passed at 666 ps with the slice's budgets in
+       use on build e (+4.0 ps), and the routed repair of the grade's top
+       aims 10 ps past zero, since sign-off read those paths up to 11 ps
+       slower than the flow. On the final build flat setup misses by 12.9 ps
+       on the exchange into ``u_slice_2``, and flat hold in the shift mode
+       by 5.3 ps on ``scan_in[9]`` into ``u_slice_1``.
+   * - Chain inputs of the slices in the functional mode
+     - Left out through the slices' ``scan_in`` pins, as the slice's own SDC
+       does, shown by ``make check-scan-inputs``.
+   * - Slew on the ``scan_en`` tree
+     - Repair on global routes with ``scan_en`` and ``test_mode`` freed from
+       case analysis, and a tenth of each limit in hand.
+   * - Port registers' clock arrival
+     - A port register more than 28 ps after the mean gets an SLVT leaf of
+       its own ahead of its leaf.
+   * - SLVT share (G3)
+     - After the routed repair a level over 28% gives SLVT cells with the
+       most slack back to their LVT twins. The grade's top ended at 25.7%
+       without it.
+   * - Drop at the grade's SRAM powers (G4)
+     - M8 straps midway between the core's, joined to M7 only so that M9
+       and its cuts stay as released, and M7 straps over the delay line.
+
 Where the grade lives
 ~~~~~~~~~~~~~~~~~~~~~
 
-The grade shares the RTL and the flow scripts of release 1.0. The flow will
-take the grade as a setting and build it in folders of its own, so that the
-released RTL, scripts and layouts still rebuild with the same DEF checksums.
-An RTL change for the grade keeps the function, the cycle latency and the
-pipeline of this plan. It is a patch applied to a copy of the RTL, as the
-ECO's patch is, and equivalence proves the grade's netlists against that
-copy.
+The grade shares the RTL and the flow scripts of release 1.0. The flow takes
+the grade as a setting (``make GRADE=1500``) and builds it in
+``build/grade_1500``, so that the released RTL, scripts and layouts still
+rebuild with the same DEF checksums. The grade's RTL change keeps the
+function, the cycle latency and the pipeline of this plan. It is the patch in
+``grades/1500``, applied to a copy of the RTL as the ECO's patch is, and
+sign-off's equivalence proves the grade's netlists against that copy.
 
 The grade's levels are ``lrm_slice_1500`` and ``lrm_top_1500``. Their
-configurations will include the locked limits of the same names, with the
-modes ``func`` and ``shift``, and the clocks and ports keep their names. Each
-configuration will have a ``[frozen]`` table that starts from the released final
+configurations include the locked limits of the same names, with the modes
+``func`` and ``shift``, and the clocks and ports keep their names. Each
+configuration has a ``[frozen]`` table that starts from the released final
 layout and holds the pins, the pin order and the outline, and at the top also
 the M9 layer, so that sign-off shows the drop-in.
 

@@ -81,6 +81,26 @@ over the spine, a larger driver before that pin, the exchange registers moved
 nearer the slices' pin edges) was not tried. The ECO slice's setup
 (+13.8 ps) is thin in the same way.
 
+### 1.5 GHz grade
+
+Figures from the grade's whole sign-off runs, not under the release bars:
+the slice's at the first build (runs/grade_1500_first_build.rst) and the
+top's at commit a423bbb (runs/grade_1500_top_closure.rst), with the own
+checks on both. The slice did not change after its run.
+
+| Target | Grade's limit | Slice | Top |
+|---|---|---|---|
+| Core clock at SS | 666 ps | setup +5.8 ps | +4.9 ps; flat across both levels -12.9 ps (fails) |
+| Hold at FF | met | +16.2 ps | +10.0 ps; flat +10.0 ps, flat in shift mode -5.3 ps (fails) |
+| SLVT share | at most 28% | 6.43% | 25.70% (block 9.96%) |
+| Slice utilization, channels | 56%, 12 um | 55.86% | 11.952 um |
+| Static IR drop | 1% slice, 2% top | 0.860% | VDD 1.621%, VSS 1.460% |
+| Port skew at the top | 33.3 ps | | 29.1 ps |
+| Probes per cycle, latency | 99% of 16, 12 cycles | | 15.98 (99.9%), 12 |
+| Outline, pins, pin order, M9 | as released | frozen check passed | frozen check passed |
+| Power at TT on the workload | | 160.4 mW | 764.8 mW |
+| Sign-off | SIGNOFF PASS | 28 passed | 30 passed |
+
 ## Release 1.0
 
 Release 1.0 is commit 1f7b186, with both revisions, and it is signed off.
@@ -125,20 +145,17 @@ revisions on sign-off's parasitics (`make handoff`), the integration notes
 `signoff/pending` is empty.
 
 Open:
-- The 1.5 GHz grade (release 1.1). Its locked limits are in `signoff/`
-  (`lrm_slice_1500.limits.toml`, `lrm_top_1500.limits.toml`), with the
-  configurations `lrm_slice_1500.toml` and `lrm_top_1500.toml`. The released
-  layouts were timed at 666 ps to find the failing classes
-  (runs/grade_1500_classes.rst). `make GRADE=1500 slice-gds slice-views top-gds`
-  builds the grade into `build/grade_1500` from `constraints/grade_1500.sdc`,
-  which sets the 666 ps period, while the released grade rebuilds its own DEF
-  checksums. Its first build (runs/grade_1500_first_build.rst) closes the
-  slice with the flow's repair (sign-off setup +5.8 ps, hold +16.2 ps, 6.4%
-  SLVT, 55.9% utilization) and misses the top by 32.0 ps at routing on the
-  `rec_ready` class. A whole sign-off run of the grade's slice gave
-  SIGNOFF PASS (28 passed, drop 0.860% of 1%), outside the release bars and
-  with `lock` not compared, and the frozen check passed at both grade levels.
-  Nothing of the grade is signed off, and its steps are not part of CI.
+- The 1.5 GHz grade (release 1.1, issue 14) is not signed off. It builds as
+  a setting (`make GRADE=1500`, into `build/grade_1500`) with its RTL change
+  in `grades/1500` applied to a copy; the released grade still rebuilds its
+  DEF checksums. Both grade levels gave SIGNOFF PASS in whole runs outside
+  the release bars (the slice's with `lock` not compared), and the grade's own flat timing still fails (see the
+  grade's table below). `make signoff-grade` signs off the grade and
+  `make release` runs the released sign-off and then the grade's; release
+  1.1 has not been run. `make handoff` builds the grade's views once its
+  final databases exist (`REVISION=grade_1500`); they have not been built
+  from a passing run. The grade's steps are not part of CI, except the
+  proof that its record unit equals the released one.
 
 CI: since commit 01b2f9c the benches run in a lane of their own beside the
 layout steps. A dry run of `.ci/run` on a clean clone of commit 53e54b4 with
