@@ -164,6 +164,11 @@ the layout lane set that time. A second dry run, of commit b0ca278, which
 brings the grade setting, passed 25 of 25 in 1,973 s while two sign-off runs
 of the grade shared the machine. The landing of commit b50b796, with its steps
 one after another, had taken 2,072 s.
+The landing of commit 44aaac9 passed in 1,484 s. The commits since, which
+add the grade's flow steps, two CI steps (the grade's record unit proved equal
+to the released one, and the slice's chain inputs), and leave the released
+layouts' DEF checksums unchanged (top and base slice rebuilt at a423bbb; the
+ECO slice was not rebuilt), were not dry-run through `.ci/run`.
 
 Known limits of the checks: the verify cache, the delay line and the index
 SRAMs have typical timing views only, so every path through them is an
