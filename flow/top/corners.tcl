@@ -15,8 +15,9 @@ set grade_steps [expr {[info exists ::env(GRADE)] && $::env(GRADE) eq "1500"}]
 # Corners
 # Each corner gets the cells, the slice's view of the same corner and the
 # SRAMs' typical views, which the SDC derates by 10%. LVT comes first so that
-# its units (ps, fF) hold.
-proc read_corners {corners} {
+# its units (ps, fF) hold. A view suffix reads another set of the slice's
+# views, such as _ocv for those with the slice's derates in their check arcs.
+proc read_corners {corners {slice_view_suffix ""}} {
     global lib_dir
     define_corners {*}$corners
     foreach corner $corners {
@@ -27,7 +28,7 @@ proc read_corners {corners} {
             read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib
             read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${flavor}_${corner}_nldm_211120.lib.gz
         }
-        read_liberty -corner $corner $::env(SLICE_VIEWS)/lrm_slice_${corner}.lib
+        read_liberty -corner $corner $::env(SLICE_VIEWS)/lrm_slice_${corner}${slice_view_suffix}.lib
         read_liberty -corner $corner $lib_dir/fakeram7_256x256.lib
         read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
     }
@@ -277,6 +278,23 @@ proc skip_stream_shift_hold {} {
     global grade_steps
     if {!$grade_steps} return
     set_false_path -hold -from [get_ports {in_valid in_data[*] rec_ready}]
+}
+
+# Functional exceptions in the shift mode
+# A session that reads the functional constraints and then the shift mode's
+# keeps the exceptions of the first, since read_sdc adds to what stands. The
+# grade's functional file puts a false path through the slices' scan inputs,
+# which so stood in the shift repair behind the tree too, and hid the hold
+# of the paths into them (flat timing read scan_in[9] into u_slice_1 at
+# -5.3 ps in the shift mode at FF). The grade's last repair on the routed
+# top takes it out for its shift session (flow/top/slice_input_eco.tcl).
+# Taken out in the shift repair behind the tree as well, the rebuilt top
+# missed sign-off's setup by 2.3 ps on an unrelated path (u_slice_3's
+# hit_lane[1] into u_candidate), so that repair keeps it.
+proc drop_functional_exceptions {} {
+    global grade_steps
+    if {!$grade_steps} return
+    unset_path_exceptions -through [get_pins {u_slice_*/scan_in[*]}]
 }
 
 # Timing behind the tree

@@ -2,7 +2,8 @@
 
 source [file join [file dirname [info script]] libraries.tcl]
 source $::env(PNR_HOOKS)
-read_db $::env(TOP_BUILD)/9_route.odb
+# The routed database, or the one of a grade's last repair
+read_db $::env(TOP_ROUTED_DB)
 
 # Fill
 # Decaps first, largest down, then plain fillers, of every threshold since
