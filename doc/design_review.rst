@@ -287,8 +287,13 @@ grade: closing the top" and "1.5 GHz grade: the top's grid under M9").
        derived from those arrivals. ``make grade-budgets`` derived the
        budgets again on the grade's own layouts (the plan's Slice port
        budgets). The flat timing check passed at 666 ps on build e of "1.5
-       GHz grade: closing the top" (+4.0 ps), and fails on the final build
-       (-12.9 ps on the exchange into ``u_slice_2``), so G2 is still open.
+       GHz grade: closing the top" (+4.0 ps), and failed on its final build
+       (-12.9 ps on the exchange into ``u_slice_2``), since the slice's views
+       leave its on-chip variation out of their check arcs. A last repair of
+       the routed top against views with the slice's derates closed it:
+       flat setup +0.9 ps, top to slice +10.0 ps, and flat shift hold
+       +7.1 ps (record "1.5 GHz grade: flat timing closed by a last repair of
+       the routed top").
    * - G3
      - The slice fills 55.64% of a fixed outline against 56%, which leaves
        about 198 um² of cells, while the released flow grew the slice's cell

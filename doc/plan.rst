@@ -1674,12 +1674,26 @@ the top's grid under M9"):
        clocked up to 25 ps later. A select left far from its register is set
        beside it by a scripted ECO after the routed repair.
    * - Boundary paths, beat, exchange and hits (G2)
-     - Not closed. Flat timing passed at 666 ps with the slice's budgets in
-       use on build e (+4.0 ps), and the routed repair of the grade's top
-       aims 10 ps past zero, since sign-off read those paths up to 11 ps
-       slower than the flow. On the final build flat setup misses by 12.9 ps
-       on the exchange into ``u_slice_2``, and flat hold in the shift mode
-       by 5.3 ps on ``scan_in[9]`` into ``u_slice_1``.
+     - The routed repair of the grade's top aims 10 ps past zero, since
+       sign-off read those paths up to 11 ps slower than the flow. The
+       slice's views leave its 5% on-chip variation out of their setup and
+       hold arcs, which the top's derates do not reach, so the top timed the
+       exchange into ``u_slice_2`` at +6.0 ps where flat timing read
+       -12.9 ps. A last repair of the routed top reads views of the slice
+       written with its derates (their check arcs 21.4 ps later at SS, their
+       delay arcs the same) and closes the slices' inputs to the routed
+       margins: flat setup +0.9 ps, top to slice +10.0 ps (run record
+       "1.5 GHz grade: flat timing closed by a last repair of the routed
+       top").
+   * - Scan inputs into the slices in the shift mode
+     - The grade's functional false path through the slices' ``scan_in``
+       pins stayed in force in the shift repair behind the tree, which reads
+       the functional constraints first, and hid these paths' hold (-5.3 ps
+       flat on ``scan_in[9]`` into ``u_slice_1``). The last repair of the
+       routed top takes it out for its shift session and repairs the hold
+       into the slices, with 4 buffers: flat +7.1 ps (same record). Taken
+       out behind the tree too, the rebuilt top missed sign-off's setup by
+       2.3 ps on an unrelated path, so that repair keeps it.
    * - Chain inputs of the slices in the functional mode
      - Left out through the slices' ``scan_in`` pins, as the slice's own SDC
        does, shown by ``make check-scan-inputs``.

@@ -302,6 +302,17 @@ area is standard cells without taps, in um2; utilization is the flow's.
      - 0
      -
      -
+   * - `grade_1500_flat_eco`_
+     - grade top
+     - ff00105
+     - routed repair against the slice's derated views; sign-off slack, electrical, clocks
+     - +7.7 (sign-off); flat +0.9
+     - 0
+     - +10.0 (sign-off); flat shift +7.1
+     - 0
+     - 0
+     - 44,947 (flow's count)
+     -
 
 .. _slice_first_synthesis: slice_first_synthesis.rst
 .. _top_second_route: top_second_route.rst
@@ -324,3 +335,4 @@ area is standard cells without taps, in um2; utilization is the flow's.
 .. _grade_1500_first_build: grade_1500_first_build.rst
 .. _grade_1500_top_closure: grade_1500_top_closure.rst
 .. _grade_1500_grid: grade_1500_grid.rst
+.. _grade_1500_flat_eco: grade_1500_flat_eco.rst
