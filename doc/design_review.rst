@@ -293,7 +293,9 @@ grade: closing the top" and "1.5 GHz grade: the top's grid under M9").
        the routed top against views with the slice's derates closed it:
        flat setup +0.9 ps, top to slice +10.0 ps, and flat shift hold
        +7.1 ps (record "1.5 GHz grade: flat timing closed by a last repair of
-       the routed top").
+       the routed top"), and the same figures held on a fresh clone under
+       the release bars (record "1.5 GHz grade under the release bars, from
+       a fresh clone").
    * - G3
      - The slice fills 55.64% of a fixed outline against 56%, which leaves
        about 198 um² of cells, while the released flow grew the slice's cell

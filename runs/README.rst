@@ -313,6 +313,17 @@ area is standard cells without taps, in um2; utilization is the flow's.
      - 0
      - 44,947 (flow's count)
      -
+   * - `grade_1500_release_bars`_
+     - grade slice and top
+     - ff00105
+     - whole sign-off under the release bars, fresh clone
+     - slice +5.8, top +7.7; flat +0.9
+     - 0
+     - slice +16.2, top +10.0; flat shift +7.1
+     - 0
+     - 0
+     - 50,110 and 44,947
+     - 55.86
 
 .. _slice_first_synthesis: slice_first_synthesis.rst
 .. _top_second_route: top_second_route.rst
@@ -336,3 +347,4 @@ area is standard cells without taps, in um2; utilization is the flow's.
 .. _grade_1500_top_closure: grade_1500_top_closure.rst
 .. _grade_1500_grid: grade_1500_grid.rst
 .. _grade_1500_flat_eco: grade_1500_flat_eco.rst
+.. _grade_1500_release_bars: grade_1500_release_bars.rst

@@ -83,23 +83,34 @@ nearer the slices' pin edges) was not tried. The ECO slice's setup
 
 ### 1.5 GHz grade
 
-Figures from the grade's whole sign-off runs, not under the release bars:
-the slice's at the first build (runs/grade_1500_first_build.rst) and the
-top's at commit a423bbb (runs/grade_1500_top_closure.rst), with the own
-checks on both. The slice did not change after its run.
+Figures from the grade's sign-off under the release bars on a fresh clone of
+commit ff00105 (`make signoff-grade SIGNOFF_BARS=--release`, run record
+runs/grade_1500_release_bars.rst), with the own checks on the same outputs.
+That is not yet the release run of release 1.1 (see Release 1.1 below).
 
 | Target | Grade's limit | Slice | Top |
 |---|---|---|---|
-| Core clock at SS | 666 ps | setup +5.8 ps | +4.9 ps; flat across both levels -12.9 ps (fails) |
-| Hold at FF | met | +16.2 ps | +10.0 ps; flat +10.0 ps, flat in shift mode -5.3 ps (fails) |
-| SLVT share | at most 28% | 6.43% | 25.70% (block 9.96%) |
+| Core clock at SS | 666 ps | setup +5.8 ps | +7.7 ps; flat across both levels +0.9 ps |
+| Hold at FF | met | +16.2 ps | +10.0 ps; flat +10.0 ps, flat in shift mode +7.1 ps |
+| SLVT share | at most 28% | 6.43% | 25.73% (block 9.96%) |
 | Slice utilization, channels | 56%, 12 um | 55.86% | 11.952 um |
 | Static IR drop | 1% slice, 2% top | 0.860% | VDD 1.621%, VSS 1.460% |
 | Port skew at the top | 33.3 ps | | 29.1 ps |
+| Clock arrival across the levels | own check, 30 ps | | 28.5 ps (`u_slice_3` after the top's mean) |
 | Probes per cycle, latency | 99% of 16, 12 cycles | | 15.98 (99.9%), 12 |
 | Outline, pins, pin order, M9 | as released | frozen check passed | frozen check passed |
 | Power at TT on the workload | | 160.4 mW | 764.8 mW |
-| Sign-off | SIGNOFF PASS | 28 passed | 30 passed |
+| Sign-off under the release bars | SIGNOFF PASS | 30 passed | 31 passed |
+
+The top's flat timing failed on the grade's earlier layout (-12.9 ps of
+setup on the exchange into `u_slice_2`, -5.3 ps of shift hold on a scan input
+into `u_slice_1`). The slice's views leave its own on-chip variation out of
+their setup and hold arcs, and a functional false path had stood in the
+shift repair. A last repair of the routed top against views written with the
+slice's derates closed both (runs/grade_1500_flat_eco.rst). The flat setup
+of +0.9 ps is on a path of the top alone (`in_valid` into the
+ingress), whose own sign-off timing passes. It and the clock arrival offset
+(28.5 of 30 ps) are the grade's thinnest margins and were not worked on.
 
 ## Release 1.0
 
@@ -127,6 +138,24 @@ release run every such check agreed to 0.001 ps. The release's documents
 are this README, the integration notes (doc/integration.rst) and the
 specification (doc/interface.rst).
 
+## Release 1.1
+
+Release 1.1, the 1.5 GHz grade beside release 1.0, is not marked: its
+release run, `make release` on a fresh clone with all six configurations
+under the release bars and every own check, has not been completed. On this
+machine a whole sign-off took about half an hour a configuration, so that run
+takes about four hours. A fresh clone of commit ff00105 with an empty HOME
+was started with `make release`, gave SIGNOFF PASS for `lrm_slice` and
+`lrm_top` under the release bars with release 1.0's DEF checksums and
+figures, and was stopped there; the ECO slice was rebuilt with its released
+checksum but not signed off. In the same clone `make signoff-grade
+SIGNOFF_BARS=--release` then gave SIGNOFF PASS for `lrm_slice_1500` (30 passed) and
+`lrm_top_1500` (31 passed), and every own check passed on both levels
+(runs/grade_1500_release_bars.rst). `make handoff REVISION=grade_1500` builds the grade's views from such a
+build; from this run they had not been finished when this README was
+written, so the integration notes do not yet give the grade's Liberty,
+clock latency and drop share.
+
 ## Status
 
 RTL freeze: the base RTL of both levels is frozen as of commit 76cb5f8, with
@@ -145,17 +174,19 @@ revisions on sign-off's parasitics (`make handoff`), the integration notes
 `signoff/pending` is empty.
 
 Open:
-- The 1.5 GHz grade (release 1.1, issue 14) is not signed off. It builds as
-  a setting (`make GRADE=1500`, into `build/grade_1500`) with its RTL change
-  in `grades/1500` applied to a copy; the released grade still rebuilds its
-  DEF checksums. Both grade levels gave SIGNOFF PASS in whole runs outside
-  the release bars (the slice's with `lock` not compared), and the grade's own flat timing still fails (see the
-  grade's table below). `make signoff-grade` signs off the grade and
-  `make release` runs the released sign-off and then the grade's; release
-  1.1 has not been run. `make handoff` builds the grade's views once its
-  final databases exist (`REVISION=grade_1500`); they have not been built
-  from a passing run. The grade's steps are not part of CI, except the
-  proof that its record unit equals the released one.
+- Release 1.1 (issue 14) is not marked: its release run on a fresh clone,
+  with all six configurations, has not been run to its end (see Release
+  1.1). The grade builds as a setting (`make GRADE=1500`, into
+  `build/grade_1500`) with its RTL change in `grades/1500` applied to a copy;
+  the released grade still rebuilds its DEF checksums. `make signoff-grade`
+  signs off the grade and `make release` runs the released sign-off and then
+  the grade's. The grade's steps are not part of CI, except the proof that
+  its record unit equals the released one; its builds and sign-offs would
+  take CI well past 40 minutes.
+- The grade's repair behind the tree still reads the functional false path
+  through the slices' scan inputs in its shift session; the last repair of
+  the routed top repairs those inputs' hold instead
+  (runs/grade_1500_flat_eco.rst).
 
 CI: since commit 01b2f9c the benches run in a lane of their own beside the
 layout steps. A dry run of `.ci/run` on a clean clone of commit 53e54b4 with
@@ -164,11 +195,14 @@ the layout lane set that time. A second dry run, of commit b0ca278, which
 brings the grade setting, passed 25 of 25 in 1,973 s while two sign-off runs
 of the grade shared the machine. The landing of commit b50b796, with its steps
 one after another, had taken 2,072 s.
-The landing of commit 44aaac9 passed in 1,484 s. The commits since, which
-add the grade's flow steps, two CI steps (the grade's record unit proved equal
-to the released one, and the slice's chain inputs), and leave the released
-layouts' DEF checksums unchanged (top and base slice rebuilt at a423bbb; the
-ECO slice was not rebuilt), were not dry-run through `.ci/run`.
+The landing of commit 44aaac9 passed in 1,484 s, and that of commit a5bc6a3,
+which added two CI steps (the grade's record unit proved equal to the
+released one, and the slice's chain inputs), in 1,826 s. A dry run of
+`.ci/run` on a clean clone of commit 8193d9a, with the grade's sign-off
+sharing the machine, was still running when this README was written, with
+its first 18 steps passed and none failed. The released layouts of commit
+ff00105 keep release 1.0's DEF checksums (base slice, top and ECO slice,
+runs/grade_1500_release_bars.rst).
 
 Known limits of the checks: the verify cache, the delay line and the index
 SRAMs have typical timing views only, so every path through them is an
