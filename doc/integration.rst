@@ -839,6 +839,38 @@ revision's views into ``build/handoff/eco`` beside the base's, and ``make
 handoff REVISION=eco`` builds them alone.
 
 
+The 1.5 GHz grade
+-----------------
+
+The 1.5 GHz grade of the base revision is a drop-in for the same place in
+the chip's floorplan, to be released as 1.1. Its figures here come from its
+sign-off under the release bars on a fresh clone of commit ff00105, recorded
+as *1.5 GHz grade under the release bars, from a fresh clone*; release 1.1
+itself has not been marked.
+
+* Pins and supply straps are the same. Sign-off's ``frozen`` check compared
+  each grade level's final layout with release 1.0's and passed: ports, pin
+  shapes, pin order and outline at both levels, and the whole M9 layer at the
+  top, which holds the supply straps. Below M9 the top's grid differs: M8
+  straps midway between the core's, joined to M7 only, and M7 straps over
+  each delay-line half.
+* ``clk`` runs at 666 ps in ``func``. ``reg_clk``, the shift mode and every
+  port budget in ps are as in release 1.0.
+* Power on the workload at the grade's period, as sign-off gives it, is
+  764.8 mW in the top's run (``lrm_top_1500``), against 710.5 mW in
+  release 1.0's (``lrm_top``), and 160.4 mW in the slice's own run, against
+  149.0 mW.
+* The top's static drop is 1.621% on ``VDD`` (at ``u_slice_3``) and 1.460% on
+  ``VSS`` (at the west delay-line half), against 1.913% and 1.850%, and a
+  slice's own drop is 0.860%, against 0.478%, each at the grade's SRAM
+  powers.
+* Clock arrival, flat across both levels at SS on sign-off's parasitics: the
+  top's registers at a mean of 583.2 ps and the slices' at 599.8 to 611.7 ps,
+  against 618.9 and 631.0 to 633.6 ps in release 1.0.
+* The grade's Liberty views, with their clock latency and the block's share
+  of the drop, come from ``make handoff REVISION=grade_1500``, which these
+  notes do not yet give figures from.
+
 Typical-only SRAM views
 -----------------------
 
