@@ -198,9 +198,10 @@ one after another, had taken 2,072 s.
 The landing of commit 44aaac9 passed in 1,484 s, and that of commit a5bc6a3,
 which added two CI steps (the grade's record unit proved equal to the
 released one, and the slice's chain inputs), in 1,826 s. A dry run of
-`.ci/run` on a clean clone of commit 8193d9a, with the grade's sign-off
-sharing the machine, was still running when this README was written, with
-its first 18 steps passed and none failed. The released layouts of commit
+`.ci/run` on a clean clone of commit 8193d9a with an empty HOME passed 27 of
+27 steps in 3,930 s (65.5 min) on 2026-12-24, while the grade's sign-off
+under the release bars shared the machine; the flows are the same in every
+later commit of this session, which change documents only. The released layouts of commit
 ff00105 keep release 1.0's DEF checksums (base slice, top and ECO slice,
 runs/grade_1500_release_bars.rst).
 
