@@ -867,9 +867,21 @@ itself has not been marked.
 * Clock arrival, flat across both levels at SS on sign-off's parasitics: the
   top's registers at a mean of 583.2 ps and the slices' at 599.8 to 611.7 ps,
   against 618.9 and 631.0 to 633.6 ps in release 1.0.
-* The grade's Liberty views, with their clock latency and the block's share
-  of the drop, come from ``make handoff REVISION=grade_1500``, which these
-  notes do not yet give figures from.
+* The grade's views come from ``make handoff REVISION=grade_1500`` on that
+  clone's build and sign-off runs, into ``build/handoff/grade_1500`` (15 min
+  40 s); every SDC check of both levels, both modes and both corners passed.
+  From their reports: the block's drop, the top's at a slice plus the
+  slice's own, is 2.48% on ``VDD`` and 2.21% on ``VSS``, which leaves the
+  chip 0.52% and 0.79% of the specification's 3% (0.76% and 1.00% with
+  release 1.0), so the chip's own drop up to the M9 straps must stay lower
+  than for release 1.0 (``ir_share.txt``). The clock's insertion delay at
+  SS, minimum, mean and maximum, is 500.9, 583.2 and 627.3 ps to the top's
+  registers and 529.7, 606.2 and 629.8 ps to the slices' (543.7, 618.9,
+  638.9 and 582.4, 632.3, 646.9 ps in release 1.0), and at FF 286.8, 337.4,
+  366.9 ps and 318.4, 361.8, 379.6 ps (``clocks_lrm_top_SS.txt`` and
+  ``_FF.txt``). The Liberty views are written at the grade's period and
+  their arcs are in ``liberty_arcs_lrm_top_CORNER.txt``; these notes do not
+  yet compare them arc by arc with release 1.0's.
 
 Typical-only SRAM views
 -----------------------

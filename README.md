@@ -151,10 +151,12 @@ figures, and was stopped there; the ECO slice was rebuilt with its released
 checksum but not signed off. In the same clone `make signoff-grade
 SIGNOFF_BARS=--release` then gave SIGNOFF PASS for `lrm_slice_1500` (30 passed) and
 `lrm_top_1500` (31 passed), and every own check passed on both levels
-(runs/grade_1500_release_bars.rst). `make handoff REVISION=grade_1500` builds the grade's views from such a
-build; from this run they had not been finished when this README was
-written, so the integration notes do not yet give the grade's Liberty,
-clock latency and drop share.
+(runs/grade_1500_release_bars.rst). `make handoff REVISION=grade_1500` then built the grade's views from that
+clone's build and sign-off runs, with every SDC check passed; the
+integration notes give the grade's differences from release 1.0 from them
+and from the sign-off runs. The views in `build/handoff/base` and `eco`
+belong to release 1.0's base and ECO revisions, those in
+`build/handoff/grade_1500` to the 1.5 GHz grade of the base revision.
 
 ## Status
 
