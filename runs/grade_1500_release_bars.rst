@@ -140,3 +140,15 @@ Not run
 the released revisions' own checks did not run, since ``make release`` was
 stopped after ``lrm_top``. The ECO slice's DEF equals release 1.0's.
 
+
+Hand-off
+--------
+
+``make handoff REVISION=grade_1500`` built the grade's views from this
+clone's build and its two grade sign-off runs in 15 min 40 s (02:09 to 02:24)
+into ``build/handoff/grade_1500``. Every SDC check (both levels, both modes,
+SS and FF) passed. ``ir_share.txt`` reads a block drop of 2.48% on VDD and
+2.21% on VSS, leaving the chip 0.52% and 0.79%.
+
+A dry run of ``.ci/run`` on a clean clone of commit 8193d9a ran beside these
+steps and passed 27 of 27 in 3,930 s.
