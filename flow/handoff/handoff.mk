@@ -275,3 +275,21 @@ $(HANDOFF_OUT)/MANIFEST.txt: $(HANDOFF_VIEWS)
 	      echo "# parasitics and slack figures from the sign-off runs in $(HANDOFF_SIGNOFF_SLICE) and $(HANDOFF_SIGNOFF_TOP)"; \
 	      cd $(HANDOFF_OUT) && find gds netlist lef lib spef sdc pins reports -type f | sort | xargs sha256sum; } > $@)
 	@cat $(HANDOFF_OUT)/logs/times.txt
+
+# Arc-by-arc comparison of one revision's Liberty views with another's, each
+# level and corner, into the compared revision's reports. Both revisions'
+# views must be made first; no view is rebuilt here:
+#   make handoff-compare COMPARE_REVISION=grade_1500 COMPARE_BASE=base
+COMPARE_REVISION ?= grade_1500
+COMPARE_BASE ?= base
+.PHONY: handoff-compare
+handoff-compare:
+	@for level in $(HANDOFF_LEVELS); do for corner in $(HANDOFF_CORNERS); do \
+	    old=$(HANDOFF_DIR)/$(COMPARE_BASE)/lib/lrm_$${level}_$${corner}.lib; \
+	    new=$(HANDOFF_DIR)/$(COMPARE_REVISION)/lib/lrm_$${level}_$${corner}.lib; \
+	    report=$(HANDOFF_DIR)/$(COMPARE_REVISION)/reports/liberty_compare_lrm_$${level}_$${corner}.txt; \
+	    for view in $$old $$new; do test -f $$view || { echo "handoff-compare: $$view does not exist"; exit 1; }; done; \
+	    rm -f $$report; \
+	    python3 flow/handoff/liberty_compare.py $$old $$new $$report > /dev/null || { rm -f $$report; exit 1; }; \
+	    echo "handoff-compare: $$report"; \
+	done; done
