@@ -295,7 +295,8 @@ grade: closing the top" and "1.5 GHz grade: the top's grid under M9").
        +7.1 ps (record "1.5 GHz grade: flat timing closed by a last repair of
        the routed top"), and the same figures held on a fresh clone under
        the release bars (record "1.5 GHz grade under the release bars, from
-       a fresh clone").
+       a fresh clone") and in the release run of release 1.1 (record
+       "Release 1.1 under the release bars").
    * - G3
      - The slice fills 55.64% of a fixed outline against 56%, which leaves
        about 198 um² of cells, while the released flow grew the slice's cell
@@ -332,4 +333,5 @@ grade: closing the top" and "1.5 GHz grade: the top's grid under M9").
        in "Release 1.0 under the release bars" and stand in the grade's
        limits.
        The frozen checks of both grade configurations passed in the grade's
-       sign-off runs, with M9 unchanged at the top.
+       sign-off runs, with M9 unchanged at the top, and again in the release
+       run of release 1.1.

@@ -843,10 +843,12 @@ The 1.5 GHz grade
 -----------------
 
 The 1.5 GHz grade of the base revision is a drop-in for the same place in
-the chip's floorplan, to be released as 1.1. Its figures here come from its
+the chip's floorplan, released as 1.1. Its figures here come from its
 sign-off under the release bars on a fresh clone of commit ff00105, recorded
-as *1.5 GHz grade under the release bars, from a fresh clone*; release 1.1
-itself has not been marked.
+as *1.5 GHz grade under the release bars, from a fresh clone*. The release
+run of release 1.1, ``make release`` on a fresh clone of commit 57cefcf,
+recorded as *Release 1.1 under the release bars*, rebuilt the same layouts
+(equal DEF checksums) and gave the same sign-off figures.
 
 * Pins and supply straps are the same. Sign-off's ``frozen`` check compared
   each grade level's final layout with release 1.0's and passed: ports, pin
@@ -880,8 +882,47 @@ itself has not been marked.
   638.9 and 582.4, 632.3, 646.9 ps in release 1.0), and at FF 286.8, 337.4,
   366.9 ps and 318.4, 361.8, 379.6 ps (``clocks_lrm_top_SS.txt`` and
   ``_FF.txt``). The Liberty views are written at the grade's period and
-  their arcs are in ``liberty_arcs_lrm_top_CORNER.txt``; these notes do not
-  yet compare them arc by arc with release 1.0's.
+  their arcs are in ``liberty_arcs_lrm_top_CORNER.txt``.
+* The Liberty views were compared arc by arc with release 1.0's base
+  revision by ``make handoff-compare`` (``flow/handoff/liberty_compare.py``),
+  which writes ``liberty_compare_lrm_LEVEL_CORNER.txt`` into the grade's
+  reports. Release 1.0's views came from ``make handoff REVISION=base`` on the
+  build and sign-off runs of the release run of release 1.1 (run record
+  *Release 1.1 under the release bars*), the grade's from the clone of
+  ff00105 above, whose two grade layouts have the DEF checksums of that
+  release run. At every corner the two views
+  of a level have the same pins with the same directions (445 at the top,
+  1,153 at the slice) and the same arcs, by pin, related pin and timing type
+  (677 and 2,053); no arc was added or removed. The figures that follow are
+  the top's at SS, each an arc's largest and least entry over its delay or
+  constraint tables, release 1.0 first:
+
+  - ``clk``: minimum period 657.2 and 616.0 ps; the clock tree path, least
+    entries, 516.7 to 632.2 ps and 475.7 to 618.8 ps.
+  - Stream inputs, setup: ``in_data`` at most -284.8 and -295.3 ps,
+    ``in_valid`` -273.4 and -257.3 ps, ``rec_ready`` -291.1 and -282.8 ps.
+    Hold at FF: ``in_data`` at most 287.3 and 292.4 ps, ``rec_ready`` 303.8
+    and 290.6 ps.
+  - Stream outputs, clock to output, largest and least: ``rec_data`` 1,183.6
+    and 712.5 ps against 1,129.9 and 656.7 ps, ``rec_valid`` 1,121.4 and
+    803.4 against 1,043.3 and 736.3, ``in_ready`` 1,170.5 and 853.5 against
+    1,111.7 and 737.9. They fall with the clock's insertion delay.
+  - Scan inputs against ``clk``: setup at most -92.6 and +149.7 ps, hold at
+    least +139.4 and -104.3 ps. The grade's last repair of the routed top
+    lengthened these inputs for their shift hold (run record "1.5 GHz grade:
+    flat timing closed by a last repair of the routed top"); the shift clock
+    runs at 100 MHz.
+  - Register port against ``reg_clk``: setup up to 34.6 ps larger
+    (``reg_wdata`` at most 120.1 and 154.7 ps), and ``reg_clk``'s minimum
+    period 591.5 and 660.8 ps, against its 10 ns.
+  - Reset arcs: ``reg_rst_n`` to ``reg_ack`` at most 461.6 and 510.9 ps,
+    ``rst_n`` to ``in_ready`` 457.1 and 446.4 ps, ``rst_n`` to
+    ``rec_valid`` 420.0 and 382.1 ps.
+  - Pin capacitance changed on every port of the top, since the grade's
+    input buffers differ: most on ``test_mode`` (10.1 and 21.9 fF), ``clk``
+    (17.5 and 14.5 fF), ``scan_in`` (15.1 and 10.0 fF) and ``rec_data``
+    (3.6 and 6.2 fF). The chip's drivers of these pins must be timed with the
+    grade's figures.
 
 Typical-only SRAM views
 -----------------------

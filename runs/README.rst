@@ -324,6 +324,28 @@ area is standard cells without taps, in um2; utilization is the flow's.
      - 0
      - 50,110 and 44,947
      - 55.86
+   * - `release_1_1_signoff`_
+     - slice, ECO slice, grade slice
+     - 57cefcf
+     - release run from a fresh clone, PASS
+     - +5.0, +13.8, +5.8
+     - 0
+     - +15.9, +15.9, +16.2
+     - 0
+     - 0
+     - 49,455, 49,522, 50,110
+     - 55.64%, 55.65%, 55.86%
+   * - `release_1_1_signoff`_
+     - top, ECO top, grade top
+     - 57cefcf
+     - release run from a fresh clone, PASS
+     - +8.2, +8.2, +7.7; grade flat +0.9
+     - 0
+     - +7.1, +7.1, +10.0; grade flat shift +7.1
+     - 0
+     - 0
+     - 43,445, 43,445, 44,947
+     -
 
 .. _slice_first_synthesis: slice_first_synthesis.rst
 .. _top_second_route: top_second_route.rst
@@ -348,3 +370,4 @@ area is standard cells without taps, in um2; utilization is the flow's.
 .. _grade_1500_grid: grade_1500_grid.rst
 .. _grade_1500_flat_eco: grade_1500_flat_eco.rst
 .. _grade_1500_release_bars: grade_1500_release_bars.rst
+.. _release_1_1_signoff: release_1_1_signoff.rst

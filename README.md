@@ -36,7 +36,9 @@ fresh clone of commit 1f7b186 with an empty HOME, which rebuilt every layout
 and gave SIGNOFF PASS under `signoff run --release` for all four
 configurations (runs/release_1_0_signoff.rst). They equal those of the
 earlier whole sign-off runs of commit 31f2f33 (runs/both_revisions_signoff.rst),
-whose layouts have the same DEF checksums.
+whose layouts have the same DEF checksums, and those of the release run of
+release 1.1 on commit 57cefcf (runs/release_1_1_signoff.rst), which rebuilt
+the same layouts.
 
 | Target | Specification | Base | ECO |
 |---|---|---|---|
@@ -83,10 +85,12 @@ nearer the slices' pin edges) was not tried. The ECO slice's setup
 
 ### 1.5 GHz grade
 
-Figures from the grade's sign-off under the release bars on a fresh clone of
-commit ff00105 (`make signoff-grade SIGNOFF_BARS=--release`, run record
-runs/grade_1500_release_bars.rst), with the own checks on the same outputs.
-That is not yet the release run of release 1.1 (see Release 1.1 below).
+Figures from the release run of release 1.1: `make release` on a fresh clone
+of commit 57cefcf with an empty HOME (runs/release_1_1_signoff.rst), with the
+own checks on the same outputs. They equal those of the grade's earlier
+sign-off under the release bars on a fresh clone of commit ff00105
+(runs/grade_1500_release_bars.rst), whose layouts have the same DEF
+checksums.
 
 | Target | Grade's limit | Slice | Top |
 |---|---|---|---|
@@ -140,23 +144,30 @@ specification (doc/interface.rst).
 
 ## Release 1.1
 
-Release 1.1, the 1.5 GHz grade beside release 1.0, is not marked: its
-release run, `make release` on a fresh clone with all six configurations
-under the release bars and every own check, has not been completed. On this
-machine a whole sign-off took about half an hour a configuration, so that run
-takes about four hours. A fresh clone of commit ff00105 with an empty HOME
-was started with `make release`, gave SIGNOFF PASS for `lrm_slice` and
-`lrm_top` under the release bars with release 1.0's DEF checksums and
-figures, and was stopped there; the ECO slice was rebuilt with its released
-checksum but not signed off. In the same clone `make signoff-grade
-SIGNOFF_BARS=--release` then gave SIGNOFF PASS for `lrm_slice_1500` (30 passed) and
-`lrm_top_1500` (31 passed), and every own check passed on both levels
-(runs/grade_1500_release_bars.rst). `make handoff REVISION=grade_1500` then built the grade's views from that
-clone's build and sign-off runs, with every SDC check passed; the
-integration notes give the grade's differences from release 1.0 from them
-and from the sign-off runs. The views in `build/handoff/base` and `eco`
-belong to release 1.0's base and ECO revisions, those in
-`build/handoff/grade_1500` to the 1.5 GHz grade of the base revision.
+Release 1.1 is commit 57cefcf: release 1.0's two revisions, unchanged, and
+the 1.5 GHz grade of the base revision, and it is signed off. `make release`
+on a fresh clone of that commit, with an empty HOME and an empty build
+folder, placed so that sign-off's `lock` check compared the locked limits
+and passed, rebuilt every layout from the RTL, gave SIGNOFF PASS under the
+release bars for `lrm_slice`, `lrm_top`, `lrm_slice-eco`, `lrm_top-eco`,
+`lrm_slice_1500` and `lrm_top_1500`, and passed every own check on both
+revisions and on the grade, in 4 h 46 min (runs/release_1_1_signoff.rst).
+The released layouts kept release 1.0's DEF checksums and figures, and the
+grade's layouts those of its earlier run on commit ff00105. To save time,
+the grade's two levels were built in the same clone beside the released
+builds before `make release` reached them; it found them up to date.
+
+Commits after 57cefcf change documents, `runs/signoff.csv` (the grade top's
+recorded setup, hold and cell area, renewed from its last layout) and the
+hand-off's Liberty comparison (`make handoff-compare`); the flows and the
+RTL are the same. The grade's views come from `make handoff
+REVISION=grade_1500` on the clone of ff00105, whose grade layouts have the
+release run's DEF checksums, with every SDC check passed. The integration
+notes give the grade's differences from release 1.0, among them its Liberty
+views arc by arc against release 1.0's, which were built from the release
+run of 1.1. The views in `build/handoff/base` and `eco` belong to release
+1.0's base and ECO revisions, those in `build/handoff/grade_1500` to the
+1.5 GHz grade of the base revision.
 
 ## Status
 
@@ -172,19 +183,20 @@ stimulus for a seed in both simulators) and the slice bench (11 runs), the
 constraints by mode, both flows to GDS, the ECO stage on the routed base
 slice with its report and equivalence proof, the hand-off views of both
 revisions on sign-off's parasitics (`make handoff`), the integration notes
-(doc/integration.rst), and release 1.0 signed off under the release bars.
-`signoff/pending` is empty.
+(doc/integration.rst), release 1.0 signed off under the release bars, and
+the 1.5 GHz grade, released as 1.1 and signed off under the release bars
+with release 1.0 in the same run. `signoff/pending` is empty.
 
 Open:
-- Release 1.1 (issue 14) is not marked: its release run on a fresh clone,
-  with all six configurations, has not been run to its end (see Release
-  1.1). The grade builds as a setting (`make GRADE=1500`, into
-  `build/grade_1500`) with its RTL change in `grades/1500` applied to a copy;
-  the released grade still rebuilds its DEF checksums. `make signoff-grade`
-  signs off the grade and `make release` runs the released sign-off and then
-  the grade's. The grade's steps are not part of CI, except the proof that
-  its record unit equals the released one; its builds and sign-offs would
-  take CI well past 40 minutes.
+- The grade's steps are not part of CI, except the proof that its record
+  unit equals the released one; its builds and sign-offs would take CI well
+  past 40 minutes. The grade builds as a setting (`make GRADE=1500`, into
+  `build/grade_1500`) with its RTL change in `grades/1500` applied to a
+  copy, `make signoff-grade` signs it off and `make release` runs the
+  released sign-off and then the grade's.
+- The grade's thinnest margins, flat setup of +0.9 ps (`in_valid` into the
+  ingress, a path of the top alone) and the clock arrival offset of 28.5 of
+  30 ps at `u_slice_3`, were not worked on.
 - The grade's repair behind the tree still reads the functional false path
   through the slices' scan inputs in its shift session; the last repair of
   the routed top repairs those inputs' hold instead
@@ -202,8 +214,8 @@ which added two CI steps (the grade's record unit proved equal to the
 released one, and the slice's chain inputs), in 1,826 s. A dry run of
 `.ci/run` on a clean clone of commit 8193d9a with an empty HOME passed 27 of
 27 steps in 3,930 s (65.5 min) on 2026-12-24, while the grade's sign-off
-under the release bars shared the machine; the flows are the same in every
-later commit of this session, which change documents only. The released layouts of commit
+under the release bars shared the machine. The landing of commit 57cefcf
+passed in 3,275 s. The released layouts of commit
 ff00105 keep release 1.0's DEF checksums (base slice, top and ECO slice,
 runs/grade_1500_release_bars.rst).
 
@@ -245,8 +257,11 @@ Each build refuses a sign-off run that is unfinished or of another layout,
 takes the SPEF of each corner from the level's sign-off run, checks that the
 delivered SDC stands alone, gives the project SDC's slack at SS and
 sign-off's worst setup at SS and hold at FF in each mode within 2 ps, and
-that the pin order matches the committed tables. `make release` runs
-`make signoff` under the release bars (`signoff run --release`). The
+that the pin order matches the committed tables. `make handoff-compare`
+sets one revision's Liberty views beside another's, arc by arc, once both
+are built (by default the grade's beside the base revision's). `make release`
+runs `make signoff` and then `make signoff-grade` under the release bars
+(`signoff run --release`). The
 integration notes (doc/integration.rst) describe the views and what the chip
 must provide.
 
