@@ -886,11 +886,10 @@ recorded as *Release 1.1 under the release bars*, rebuilt the same layouts
 * The Liberty views were compared arc by arc with release 1.0's base
   revision by ``make handoff-compare`` (``flow/handoff/liberty_compare.py``),
   which writes ``liberty_compare_lrm_LEVEL_CORNER.txt`` into the grade's
-  reports. Release 1.0's views came from ``make handoff REVISION=base`` on the
-  build and sign-off runs of the release run of release 1.1 (run record
-  *Release 1.1 under the release bars*), the grade's from the clone of
-  ff00105 above, whose two grade layouts have the DEF checksums of that
-  release run. At every corner the two views
+  reports. Both revisions' views came from ``make handoff`` on the build and
+  sign-off runs of the release run of release 1.1 (run record *Release 1.1
+  under the release bars*); the grade's Liberty files there are byte for
+  byte those of the clone of ff00105 above. At every corner the two views
   of a level have the same pins with the same directions (445 at the top,
   1,153 at the slice) and the same arcs, by pin, related pin and timing type
   (677 and 2,053); no arc was added or removed. The figures that follow are

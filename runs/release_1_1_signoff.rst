@@ -222,17 +222,21 @@ Hand-off and the grade's Liberty
 --------------------------------
 
 ``make handoff REVISION=base`` built release 1.0's base views from this
-clone's build and its ``lrm_slice`` and ``lrm_top`` sign-off runs (22 min
-50 s, beside the ECO sign-offs); every SDC check passed, the top's ``func``
-check at SS reading setup +8.203 ps as sign-off did. ``make handoff-compare
-HANDOFF_DIR=...`` then set the grade's views, from ``make handoff
-REVISION=grade_1500`` on the clone of ff00105 (run record "1.5 GHz grade
-under the release bars, from a fresh clone"), beside them, level by level
-and corner by corner. The grade's views were not built again in this clone.
-Both levels have the same pins and the same arcs at every corner; the
-figures are in the integration notes' section on the grade. The comparison
-script stopped with exit status 1 on a Liberty file cut short and on two
-views of different cells.
+clone's build and its ``lrm_slice`` and ``lrm_top`` sign-off runs (05:37 to
+05:59, 22 min 50 s, beside the ECO sign-offs), and after the release run
+``make handoff REVISION=grade_1500`` built the grade's from its two grade
+sign-off runs (08:29 to 08:44, 15 min 14 s). Every SDC check of both
+revisions, both levels, both modes and SS and FF passed; the top's ``func``
+check at SS read setup +8.203 ps as sign-off did. The grade's six Liberty
+files are byte for byte those built on the clone of ff00105 (run record
+"1.5 GHz grade under the release bars, from a fresh clone").
+
+``make handoff-compare HANDOFF_DIR=...`` with the comparison script of
+commit 9934f61 then set the grade's views beside the base revision's, level
+by level and corner by corner. Both levels have the same pins and the same
+arcs at every corner; the figures are in the integration notes' section on
+the grade. The script stopped with exit status 1 on a Liberty file cut short
+and on two views of different cells.
 
 Not checked here
 ----------------

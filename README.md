@@ -160,12 +160,11 @@ builds before `make release` reached them; it found them up to date.
 Commits after 57cefcf change documents, `runs/signoff.csv` (the grade top's
 recorded setup, hold and cell area, renewed from its last layout) and the
 hand-off's Liberty comparison (`make handoff-compare`); the flows and the
-RTL are the same. The grade's views come from `make handoff
-REVISION=grade_1500` on the clone of ff00105, whose grade layouts have the
-release run's DEF checksums, with every SDC check passed. The integration
-notes give the grade's differences from release 1.0, among them its Liberty
-views arc by arc against release 1.0's, which were built from the release
-run of 1.1. The views in `build/handoff/base` and `eco` belong to release
+RTL are the same. `make handoff` built the base revision's and the grade's
+views from the release run's build and sign-off runs, with every SDC check
+passed. The integration notes give the grade's differences from release
+1.0, among them its Liberty views arc by arc against release 1.0's (the same
+pins and arcs at every corner). The views in `build/handoff/base` and `eco` belong to release
 1.0's base and ECO revisions, those in `build/handoff/grade_1500` to the
 1.5 GHz grade of the base revision.
 
