@@ -416,6 +416,33 @@ $(GRADE_RTL_STAMP): $(GRADE_PATCHES) $(shell find rtl -name '*.sv')
 .PHONY: grade-rtl
 grade-rtl: $(if $(GRADE_PATCHES),$(GRADE_RTL_STAMP))
 
+# The match FIFO's run of the top bench (+test=match_fifo)
+# Sign-off's bench check takes twelve runs at most, and each top
+# configuration's design file holds twelve others, so this run goes here, in
+# the project's simulator, on the RTL of the base revision, the ECO revision
+# and the 1.5 GHz grade, each at its own clock period. The top's sign-off
+# configurations also give it as an extra bench, which their coverage and
+# mutants checks count outside the release bars.
+MATCH_FIFO := $(BUILD)/checks/match_fifo
+MATCH_FIFO_DESIGNS := design.json designs/lrm_top_eco.json designs/lrm_top_1500.json
+
+.PHONY: check-match-fifo
+check-match-fifo: $(ECO_RTL_STAMP) flow/checks/bench_run.py
+	@$(MAKE) --no-print-directory GRADE=1500 grade-rtl
+	@mkdir -p $(MATCH_FIFO)
+	@status=0; \
+	for design in $(MATCH_FIFO_DESIGNS); do \
+	    name=$$(basename $$design .json); \
+	    case $$name in *eco*) revision=eco;; *) revision=base;; esac; \
+	    rm -f $(MATCH_FIFO)/$$name.log; \
+	    python3 flow/checks/bench_run.py files $$design > $(MATCH_FIFO)/$$name.f \
+	        && period=$$(python3 flow/checks/bench_run.py period $$design) \
+	        && $(call sim_run,$(MATCH_FIFO)/$$name.f,lrm_tb,1) +test=match_fifo +seed=1 +revision=$$revision \
+	            +period_ns=$$period > $(MATCH_FIFO)/$$name.log 2>&1; \
+	    python3 flow/checks/bench_run.py verdict $(MATCH_FIFO)/$$name.log "match_fifo $$name" || status=1; \
+	done; \
+	exit $$status
+
 # The grade's record unit against the released one, register for register
 GRADE_EQUIV := $(BUILD)/equivalence
 

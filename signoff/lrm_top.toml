@@ -10,6 +10,15 @@ sdc = ["constraints/lrm_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/lrm_top_shift.sdc"]
 
+# The match FIFO's run of the bench (+test=match_fifo). The bench check
+# takes twelve runs at most, and design.json holds twelve others, so this run
+# is an extra bench here, which coverage and mutants count outside the
+# release bars, and make check-match-fifo runs it in every configuration.
+[[extra_bench]]
+top = "lrm_tb"
+files = ["tb/lrm_model.sv", "tb/lrm_tb.sv"]
+plusargs = ["+test=match_fifo +seed=1"]
+
 [files]
 synth = "build/top/synth/lrm_top.v"
 def = "build/top/final/lrm_top.def"

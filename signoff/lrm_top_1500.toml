@@ -13,6 +13,15 @@ sdc = ["constraints/grade_1500.sdc", "constraints/lrm_top_func.sdc", "constraint
 name = "shift"
 sdc = ["constraints/grade_1500.sdc", "constraints/lrm_top_shift.sdc"]
 
+# The match FIFO's run of the bench (+test=match_fifo). The bench check
+# takes twelve runs at most, and design.json holds twelve others, so this run
+# is an extra bench here, which coverage and mutants count outside the
+# release bars, and make check-match-fifo runs it in every configuration.
+[[extra_bench]]
+top = "lrm_tb"
+files = ["tb/lrm_model.sv", "tb/lrm_tb.sv"]
+plusargs = ["+test=match_fifo +seed=1"]
+
 [files]
 synth = "build/grade_1500/top/synth/lrm_top.v"
 def = "build/grade_1500/top/final/lrm_top.def"

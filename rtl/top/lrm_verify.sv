@@ -322,7 +322,15 @@ module lrm_verify
   assign slot_margin = newest_beat - (issue_beat + 16'd2);
   assign prime_available = $signed(prime_margin) >= 0;
   assign slot_available = $signed(slot_margin) >= 0;
-  assign record_room = {1'b0, match_free} >= (5'd2 + {4'b0000, record_valid});
+  // A slot is issued while the match FIFO has a free entry beyond a record
+  // that waits in the record register, so the engine waits only while the
+  // FIFO is full. A slot in flight may end in a length record, which the
+  // update stage writes to the record register without waiting. That
+  // register is then free: a record held when the slot was issued found a
+  // free entry on the next edge, every slot takes more cycles than that
+  // from issue to update, and two length records of one match lie 16,384
+  // bytes apart, so no other slot in flight makes one.
+  assign record_room = {1'b0, match_free} >= (5'd1 + {4'b0000, record_valid});
   assign final_bytes = (newest_beat == issue_beat + 16'd1) ? (6'd32 - {2'b00, shift_q}) : (6'd16 - {2'b00, shift_q});
 
   assign pipeline_empty = !half_valid && !delay_read_enable_q && !cache_read_valid_q && !row_arrive_valid
