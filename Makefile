@@ -130,14 +130,7 @@ SLICE_CORNERS := SS TT FF
 $(SLICE_STAMPS)/views_%: $(SLICE_STAMPS)/fill flow/slice/views.tcl $(SLICE_SETUP)
 	$(call stage,$@,$(SLICE)/final/lrm_slice.odb $(filter-out $<,$^),$(SLICE)/views/lrm_slice_$*.lib,CORNER=$* $(call pnr_run,flow/slice/views.tcl) > $(SLICE_LOGS)/views_$*.log 2>&1)
 
-# A grade's top also takes views with the slice's derates in its check arcs,
-# at SS and FF, for its last repair (flow/slice/ocv_views.tcl)
-SLICE_OCV_CORNERS := $(if $(GRADE),SS FF)
-
-$(SLICE_STAMPS)/ocv_views_%: $(SLICE_STAMPS)/views_% flow/slice/ocv_views.tcl $(SLICE_SETUP)
-	$(call stage,$@,$(SLICE)/final/lrm_slice.odb $(SLICE)/views/lrm_slice_$*.spef $(filter-out $<,$^),$(SLICE)/views/lrm_slice_$*_ocv.lib,CORNER=$* $(call pnr_run,flow/slice/ocv_views.tcl) > $(SLICE_LOGS)/ocv_views_$*.log 2>&1)
-
-slice-views: $(addprefix $(SLICE_STAMPS)/views_,$(SLICE_CORNERS)) $(addprefix $(SLICE_STAMPS)/ocv_views_,$(SLICE_OCV_CORNERS))
+slice-views: $(addprefix $(SLICE_STAMPS)/views_,$(SLICE_CORNERS))
 
 # Slice sign-off, every check in both modes and at every corner
 slice-signoff: slice-gds

@@ -15,9 +15,8 @@ set grade_steps [expr {[info exists ::env(GRADE)] && $::env(GRADE) eq "1500"}]
 # Corners
 # Each corner gets the cells, the slice's view of the same corner and the
 # SRAMs' typical views, which the SDC derates by 10%. LVT comes first so that
-# its units (ps, fF) hold. A view suffix reads another set of the slice's
-# views, such as _ocv for those with the slice's derates in their check arcs.
-proc read_corners {corners {slice_view_suffix ""}} {
+# its units (ps, fF) hold.
+proc read_corners {corners} {
     global lib_dir
     define_corners {*}$corners
     foreach corner $corners {
@@ -28,7 +27,7 @@ proc read_corners {corners {slice_view_suffix ""}} {
             read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib
             read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${flavor}_${corner}_nldm_211120.lib.gz
         }
-        read_liberty -corner $corner $::env(SLICE_VIEWS)/lrm_slice_${corner}${slice_view_suffix}.lib
+        read_liberty -corner $corner $::env(SLICE_VIEWS)/lrm_slice_${corner}.lib
         read_liberty -corner $corner $lib_dir/fakeram7_256x256.lib
         read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
     }

@@ -1,22 +1,15 @@
-# Top ECO of the 1.5 GHz grade: the slices' inputs repaired as flat timing sees them
+# Top ECO of the 1.5 GHz grade: the slices' inputs repaired once more on the
+# routed top
 #
-# The slice's plain views time each of its inputs against its clock pin from
-# the slice's internal paths without derates, since the top derates the
-# views' delay arcs itself. The top's derates do not reach a view's setup
-# and hold arcs, though, so the top's own timing leaves out the 5% of
-# on-chip variation on the slice's clock tree and input paths, which flat
-# timing counts. On the grade's routed top flat timing read the exchange
-# into u_slice_2 (u_exchange.all_location[4]) at -12.9 ps against +6.0 ps in
-# the top's own timing, and the hold of scan_in[9] into u_slice_1 in the
-# shift mode at -5.3 ps. This stage reads the slice's views with its derates
-# kept (flow/slice/ocv_views.tcl), whose check arcs carry that variation and
-# whose delay arcs are the plain views', and repairs the routed top against
-# them: in the functional mode at SS and FF with the routed margins, and in
-# the shift mode for hold on the paths into the slices, which the repair
-# behind the tree judged on estimated wires only.
+# The routed top is repaired in the functional mode at SS and FF with the
+# routed margins, and in the shift mode for hold on the paths into the
+# slices, which the repair behind the tree judged on estimated wires only and
+# with the functional false path through the slices' scan inputs. The
+# slice's views carry its derates in their setup and hold arcs
+# (flow/slice/views.tcl).
 
 source [file join [file dirname [info script]] corners.tcl]
-read_corners {SS FF} _ocv
+read_corners {SS FF}
 read_db $::env(TOP_BUILD)/9_route.odb
 bar_cells
 

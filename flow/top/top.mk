@@ -116,17 +116,12 @@ $(TOP_BUILD)/8_antenna.odb: $(TOP_BUILD)/7_global_route.odb flow/top/antenna.tcl
 $(TOP_BUILD)/9_route.odb: $(TOP_BUILD)/8_antenna.odb flow/top/detail_route.tcl $(TOP_CORNER_VIEWS) $(TOP_SDC)
 	$(TOP_ENV) $(call pnr_run,flow/top/detail_route.tcl) > $(TOP_BUILD)/9_route.log 2>&1
 
-# A grade's routed top is repaired once more against the slice's views with
-# its derates in their check arcs (flow/top/slice_input_eco.tcl), and fill
-# takes that database
+# A grade's routed top is repaired once more at the slices' inputs
+# (flow/top/slice_input_eco.tcl), and fill takes that database
 ifneq ($(GRADE),)
 TOP_ROUTED_DB := $(TOP_BUILD)/9_eco.odb
-SLICE_OCV_VIEWS := $(SLICE_VIEWS)/lrm_slice_SS_ocv.lib $(SLICE_VIEWS)/lrm_slice_FF_ocv.lib
 
-$(SLICE_OCV_VIEWS):
-	$(MAKE) slice-views
-
-$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/9_route.odb flow/top/slice_input_eco.tcl $(TOP_CORNER_VIEWS) $(SLICE_OCV_VIEWS) $(TOP_SDC)
+$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/9_route.odb flow/top/slice_input_eco.tcl $(TOP_CORNER_VIEWS) $(TOP_SDC)
 	$(TOP_ENV) $(call pnr_run,flow/top/slice_input_eco.tcl) > $(TOP_BUILD)/9_eco.log 2>&1
 else
 TOP_ROUTED_DB := $(TOP_BUILD)/9_route.odb
