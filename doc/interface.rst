@@ -81,7 +81,8 @@ source the block reports lies within 2\ :sup:`32` blocks of the current
 position).
 
 ``in_ready`` falls when the sweep runs, or when the candidate FIFO has fewer
-than 14 free entries.
+than 14 free entries. ``in_ready`` is registered, so it follows the candidate
+FIFO one cycle late.
 
 The pin order of the stream is that of the abutting staging buffer. From west
 to east along the south edge: ``in_data[0]`` to ``in_data[127]``, then
@@ -116,7 +117,10 @@ low.
 Candidate records and match records wait in two FIFOs. Each kind leaves in
 the order in which it was issued, and a waiting candidate record always
 leaves before a waiting match record, so the order between the two kinds is
-free. With ``rec_ready`` high, a candidate record therefore never waits.
+free. A candidate record counts for this rule from the 11th rising edge
+after its beat, so no match record is loaded into the output on that edge
+or later before it. With ``rec_ready`` high, a candidate record therefore
+never waits.
 
 Pin order, continuing eastward after ``rst_n``: ``rec_ready``, ``rec_valid``,
 then ``rec_data[0]`` to ``rec_data[127]``. This is the order of the abutting
@@ -353,12 +357,17 @@ A match ends at the first byte that differs (end reason *mismatch*), when
 its length reaches 16,384 bytes (*length*), when no beat has been accepted
 for ``IDLE_LIMIT`` cycles and the engine has compared every byte that has
 arrived (*idle*), or when the engine falls more than 96 beats behind the
-newest accepted beat (*lag*). At *length* the engine issues the record and
-continues at once with the next byte on the same distance, as a new record
+newest accepted beat (*lag*). At the limit the end is free by one cycle: a
+match may go on after a pause of exactly ``IDLE_LIMIT`` cycles, and the beat
+that ends a pause of ``IDLE_LIMIT`` or ``IDLE_LIMIT`` + 1 cycles may be
+compared and included in the idle record. Behind is counted from the beat
+of the first byte that the engine has not compared, and the end may come
+one beat late. At *length* the engine issues the record and continues at once with the next byte on the same distance, as a new record
 with the same id and the continued flag set. At any other end it issues the
 record and is free. A lag end can also come before the window has been
-compared (a record of length 0 with end reason *lag*) or during the backward
-extension, when the delay line no longer holds the new side.
+compared (a record of length 0 with end reason *lag* and start p-63) or
+during the backward extension, when the delay line no longer holds the new
+side.
 
 While a match runs, the engine keeps up to eight hits of state *ahead*, in
 the order of their positions. A kept hit is dropped once the engine has
@@ -378,7 +387,9 @@ for that code is therefore never reached by any input.
 
 A hit of the running match's distance whose window ends at or before the
 furthest byte that the engine has compared, but does not lie wholly in the
-matched range, is issued as *unverified*.
+matched range, is issued as *unverified*. The matched range is that of the
+running record, so after a *length* end a hit whose window begins before
+the continued record's start is unverified.
 
 Records are never lost to back-pressure. The candidate FIFO holds 24 records
 and ``in_ready`` falls while fewer than 14 entries are free, which covers the
@@ -454,7 +465,8 @@ Register map
 
 Registers are 32 bits wide. Addresses are byte addresses. A read of an
 address that is not listed returns 0, and a write to it is ignored, but it is
-acknowledged like any other access. Reset values are those after a core
+acknowledged like any other access. Bits that the tables do not name read
+0, and a write to them is ignored. Reset values are those after a core
 reset.
 
 Top registers:
@@ -476,7 +488,9 @@ Top registers:
      - ``CONTROL``
      - RW
      - 1
-     - Bit 0: verification enabled.
+     - Bit 0: verification enabled. Clearing bit 0 makes later hits
+       unverified. A running match goes on to its end, with restarts from
+       hits that it already keeps.
    * - 16'h0008
      - ``IDLE_LIMIT``
      - RW
@@ -486,7 +500,8 @@ Top registers:
      - ``STATUS``
      - RO
      - 0
-     - Bit 0: the engine runs a match. Bit 1: a record FIFO holds a record.
+     - Bit 0: the engine runs a match. Bit 1: a record waits in a record FIFO
+       or in the output register.
    * - 16'h0010
      - ``START_BEAT_LO``
      - RW
