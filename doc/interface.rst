@@ -362,8 +362,9 @@ match may go on after a pause of exactly ``IDLE_LIMIT`` cycles, and the beat
 that ends a pause of ``IDLE_LIMIT`` or ``IDLE_LIMIT`` + 1 cycles may be
 compared and included in the idle record. Behind is counted from the beat
 of the first byte that the engine has not compared, and the end may come
-one beat late. At *length* the engine issues the record and continues at once with the next byte on the same distance, as a new record
-with the same id and the continued flag set. At any other end it issues the
+one beat late. At *length* the engine issues the record and continues at
+once with the next byte on the same distance, as a new record with the same
+id and the continued flag set. At any other end it issues the
 record and is free. A lag end can also come before the window has been
 compared (a record of length 0 with end reason *lag* and start p-63) or
 during the backward extension, when the delay line no longer holds the new
