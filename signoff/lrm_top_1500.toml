@@ -23,7 +23,7 @@ files = ["tb/lrm_model.sv", "tb/lrm_tb.sv"]
 plusargs = ["+test=match_fifo +seed=1"]
 
 [files]
-synth = "build/grade_1500/top/synth/lrm_top.v"
+synth = "build/grade_1500/top/function_synth/lrm_top.v"
 def = "build/grade_1500/top/final/lrm_top.def"
 gds = "build/grade_1500/top/final/lrm_top.gds"
 

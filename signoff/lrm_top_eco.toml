@@ -22,7 +22,7 @@ files = ["tb/lrm_model.sv", "tb/lrm_tb.sv"]
 plusargs = ["+test=match_fifo +seed=1 +revision=eco"]
 
 [files]
-synth = "build/top/synth/lrm_top.v"
+synth = "build/top/function_synth/lrm_top.v"
 def = "build/eco/top/final/lrm_top.def"
 gds = "build/eco/top/final/lrm_top.gds"
 

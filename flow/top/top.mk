@@ -3,6 +3,24 @@
 
 TOP_BUILD := $(BUILD)/top
 TOP_RTL := $(wildcard rtl/common/*.sv rtl/top/*.sv) $(if $(GRADE_PATCHES),$(GRADE_RTL_STAMP))
+
+# The layout's RTL
+# The top's layout is placed and routed from its RTL as frozen, and later
+# changes of the top's function enter the routed top as a functional ECO
+# (flow/top/functional_eco.tcl). The patches in flow/top/frozen/ take those
+# changes back on a copy of the RTL (the grade's copy for a grade), and the
+# layout's netlist is synthesized from that copy.
+TOP_FROZEN_PATCHES := $(sort $(wildcard flow/top/frozen/*.patch))
+TOP_FROZEN := $(BUILD)/frozen
+TOP_FROZEN_STAMP := $(TOP_FROZEN)/applied
+TOP_FROZEN_RTL_DIR := $(TOP_FROZEN)/src/rtl
+
+$(TOP_FROZEN_STAMP): $(TOP_FROZEN_PATCHES) $(TOP_RTL)
+	@rm -rf $(TOP_FROZEN)/src && mkdir -p $(TOP_FROZEN)/src
+	@cp -r $(GRADE_RTL_DIR) $(TOP_FROZEN)/src/
+	@for patch in $(TOP_FROZEN_PATCHES); do patch -s -d $(TOP_FROZEN)/src -p1 < $$patch || exit 1; done
+	@touch $@
+	@echo "frozen top sources: $(TOP_FROZEN_RTL_DIR) with $(notdir $(TOP_FROZEN_PATCHES))"
 TOP_SDC := $(wildcard constraints/lrm_top_*.sdc) $(GRADE_SDC) $(if $(GRADE),$(wildcard constraints/grade_$(GRADE)_synth.sdc constraints/grade_$(GRADE)_lrm_top_*.sdc))
 TOP_NETLIST := $(TOP_BUILD)/synth/lrm_top.v
 
@@ -32,7 +50,7 @@ TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) SLICE_LEF=$(SLICE_LE
           SLICE_VIEWS=$(SLICE_VIEWS)
 
 .PHONY: top-synth top-floorplan top-place top-slice-views top-check top-early \
-        top-cts top-route top-gds top-signoff
+        top-cts top-route top-gds top-signoff top-function-synth
 
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_BUILD)/3_scan.odb
@@ -75,10 +93,18 @@ $(TOP_VIEW_RECORD): FORCE
 .PHONY: FORCE
 FORCE:
 
-# Synthesis
-$(TOP_NETLIST): tools/synth_top.tcl $(TOP_RTL) $(TOP_SDC) $(SLICE_LIB) $(TOP_VIEW_RECORD)
+# Synthesis: the layout's netlist from the frozen RTL, and the netlist of the
+# RTL as it stands, which the functional ECO copies its logic from and
+# sign-off compares the final netlist with
+TOP_FUNCTION_NETLIST := $(TOP_BUILD)/function_synth/lrm_top.v
+
+$(TOP_NETLIST): tools/synth_top.tcl $(TOP_FROZEN_STAMP) $(TOP_SDC) $(SLICE_LIB) $(TOP_VIEW_RECORD)
 	mkdir -p $(TOP_BUILD)/synth
-	SYNTH_RTL_DIR=$(GRADE_RTL_DIR) $(call synth_run,tools/synth_top.tcl,$(TOP_BUILD)/synth $(SLICE_LIB) $(if $(SLICE_LIB),$(SLICE_LEF))) > $(TOP_BUILD)/synth/synth.log 2>&1
+	SYNTH_RTL_DIR=$(TOP_FROZEN_RTL_DIR) $(call synth_run,tools/synth_top.tcl,$(TOP_BUILD)/synth $(SLICE_LIB) $(if $(SLICE_LIB),$(SLICE_LEF))) > $(TOP_BUILD)/synth/synth.log 2>&1
+
+$(TOP_FUNCTION_NETLIST): tools/synth_top.tcl $(TOP_RTL) $(TOP_SDC) $(SLICE_LIB) $(TOP_VIEW_RECORD)
+	mkdir -p $(@D)
+	SYNTH_RTL_DIR=$(GRADE_RTL_DIR) $(call synth_run,tools/synth_top.tcl,$(@D) $(SLICE_LIB) $(if $(SLICE_LIB),$(SLICE_LEF))) > $(@D)/synth.log 2>&1
 
 # Floorplan, power grid and scan swap
 $(TOP_BUILD)/1_floorplan.odb: $(TOP_NETLIST) $(SLICE_LEF) flow/top/floorplan.tcl flow/top/libraries.tcl flow/top/wires.tcl $(TOP_SDC)
@@ -117,15 +143,45 @@ $(TOP_BUILD)/9_route.odb: $(TOP_BUILD)/8_antenna.odb flow/top/detail_route.tcl $
 	$(TOP_ENV) $(call pnr_run,flow/top/detail_route.tcl) > $(TOP_BUILD)/9_route.log 2>&1
 
 # A grade's routed top is repaired once more at the slices' inputs
-# (flow/top/slice_input_eco.tcl), and fill takes that database
+# (flow/top/slice_input_eco.tcl)
 ifneq ($(GRADE),)
-TOP_ROUTED_DB := $(TOP_BUILD)/9_eco.odb
+TOP_PRE_ECO_DB := $(TOP_BUILD)/9_eco.odb
 
 $(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/9_route.odb flow/top/slice_input_eco.tcl $(TOP_CORNER_VIEWS) $(TOP_SDC)
 	$(TOP_ENV) $(call pnr_run,flow/top/slice_input_eco.tcl) > $(TOP_BUILD)/9_eco.log 2>&1
 else
-TOP_ROUTED_DB := $(TOP_BUILD)/9_route.odb
+TOP_PRE_ECO_DB := $(TOP_BUILD)/9_route.odb
 endif
+
+# Functional ECO of the routed top
+# The edit list compares the routed netlist with the netlist of the RTL as it
+# stands, by simulation (flow/eco/patch.py, as for the ECO revision's slice),
+# and the ECO stage adds its cells to the routed top, routes them and repairs
+# the routed top as the routed stage does. Fill takes that database.
+TOP_ECO := $(TOP_BUILD)/functional_eco
+TOP_ROUTED_DB := $(TOP_BUILD)/9_functional_eco.odb
+TOP_ECO_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+TOP_ECO_CELL_LIBS = $(foreach flavor,LVT RVT SLVT, \
+    $(TOP_ECO_LIB_DIR)/asap7sc7p5t_SEQ_$(flavor)_SS_nldm_220123.lib \
+    $(TOP_ECO_LIB_DIR)/asap7sc7p5t_INVBUF_$(flavor)_SS_nldm_220122.lib.gz \
+    $(TOP_ECO_LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavor)_SS_nldm_211120.lib.gz \
+    $(TOP_ECO_LIB_DIR)/asap7sc7p5t_AO_$(flavor)_SS_nldm_211120.lib.gz \
+    $(TOP_ECO_LIB_DIR)/asap7sc7p5t_OA_$(flavor)_SS_nldm_211120.lib.gz)
+
+$(TOP_ECO)/routed.v: $(TOP_PRE_ECO_DB) flow/common/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_DB=$< NETLIST_FILE=$@ $(call pnr_run,flow/common/write_netlist.tcl) > $(TOP_ECO)/routed_netlist.log 2>&1
+
+$(TOP_ECO)/patch.tcl: $(TOP_ECO)/routed.v $(TOP_FUNCTION_NETLIST) flow/eco/patch.py
+	python3 flow/eco/patch.py --base $(TOP_ECO)/routed.v --new $(TOP_FUNCTION_NETLIST) --liberty $(TOP_ECO_CELL_LIBS) \
+	    --json $(TOP_ECO)/patch.json --tcl $@ --report $(TOP_ECO)/patch.txt --anchor u_verify.record_valid \
+	    --inserted 'scan_out*' > $(TOP_ECO)/patch.log 2>&1 || { rm -f $@; tail -n 20 $(TOP_ECO)/patch.log; exit 1; }
+
+$(TOP_ROUTED_DB): $(TOP_PRE_ECO_DB) $(TOP_ECO)/patch.tcl flow/top/functional_eco.tcl $(TOP_CORNER_VIEWS) $(TOP_SDC)
+	$(TOP_ENV) TOP_PRE_ECO_DB=$(TOP_PRE_ECO_DB) TOP_ECO=$(TOP_ECO) $(call pnr_run,flow/top/functional_eco.tcl) \
+	    > $(TOP_BUILD)/9_functional_eco.log 2>&1
+
+top-function-synth: $(TOP_FUNCTION_NETLIST)
 
 $(TOP_BUILD)/final/lrm_top.def: $(TOP_ROUTED_DB) flow/top/fill.tcl flow/top/libraries.tcl $(PNR_HOOKS)
 	$(TOP_ENV) TOP_ROUTED_DB=$(TOP_ROUTED_DB) $(call pnr_run,flow/top/fill.tcl) > $(TOP_BUILD)/10_fill.log 2>&1
