@@ -75,9 +75,11 @@ slice-equivalence: $(EQUIV_SLICE_STAGE) designs/lrm_slice.json tools/eqcheck_job
 	$(call equiv_level,slice,designs/lrm_slice.json,$(EQUIV_SLICE_DB),build/slice/synth/stages, \
 	    $(EQUIV_CELL_LIBS) $(EQUIV_LIB_DIR)/fakeram_256x128.lib,)
 
-# Top: the slices are black boxes on both sides, compared at their pins
+# Top: the slices are black boxes on both sides, compared at their pins. The
+# hints come from the synthesis of the RTL as it stands, which the top's
+# functional ECO brought the routed top to.
 top-equivalence: $(EQUIV_TOP_STAGE) design.json tools/eqcheck_job.py flow/common/write_netlist.tcl
-	$(call equiv_level,top,design.json,$(EQUIV_TOP_DB),build/top/synth/stages, \
+	$(call equiv_level,top,design.json,$(EQUIV_TOP_DB),build/top/function_synth/stages, \
 	    $(EQUIV_CELL_LIBS) $(EQUIV_LIB_DIR)/fakeram7_256x256.lib $(EQUIV_LIB_DIR)/fakeregfile_128x64.lib,lrm_slice)
 
 
