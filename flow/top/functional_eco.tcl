@@ -179,9 +179,70 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $drc_r
 routed_extraction $rules
 puts [format "functional eco routed: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
+# Slew on the trees of scan_en and test_mode
+# Case analysis holds both inputs in both modes, which hides the slew on
+# their trees from repair. On the released top's layout from the frozen RTL
+# sign-off read 46 scan-enable pins in the verify engine at up to 0.378 ns
+# against 0.32 ns. As the grade does on global routes, they are repaired
+# with both inputs free and a tenth of each limit in hand, and the new
+# buffers are legalized and routed among the standing wires.
+global_route -start_incremental
+set held [get_ports {scan_en test_mode}]
+unset_case_analysis $held
+limit_repair_with_case_ports -slew_margin 10 -cap_margin 10
+set_case_analysis 0 $held
+detailed_placement
+global_route -end_incremental -allow_congestion
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $drc_report -verbose 1
+routed_extraction $rules
+puts [format "case ports' trees repaired: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Sign-off's extraction read a slice-to-top path of this top 11.1 ps slower
+# than the flow's (-4.8 ps against +6.3 ps, u_slice_3/hit_lane[2] into the
+# candidate stage), and the routed repair alone, aimed 12 ps past zero, left
+# that path at +5.8 ps on the flow's wires and -4.4 ps in sign-off. Its
+# capture leaf was not moved by the late-register step, which keeps every
+# leaf within the port registers' reach after the mean. Here a leaf whose
+# registers' inputs have less than the margin, whose outputs keep two steps
+# in hand and none of which is a port register is clocked one step later,
+# and the new buffers are routed among the standing wires.
+set eco_setup_margin [expr {max($routed_setup_margin, 12)}]
+set ports [port_registers]
+set port_names [dict create]
+foreach inst $ports { dict set port_names [$inst getName] 1 }
+set late_leaves {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || ![string match clkbuf* [$inst getName]]} continue
+    set registers [leaf_registers $inst]
+    if {![llength $registers]} continue
+    set input [worst_input_slack $registers]
+    if {$input >= $eco_setup_margin} continue
+    set port 0
+    foreach register $registers {
+        if {[dict exists $port_names [$register getName]]} { set port 1 }
+    }
+    if {$port} continue
+    set output [worst_output_slack $registers]
+    if {$output < $eco_setup_margin + 2 * $register_skew_step} continue
+    lappend late_leaves [list $inst $input $output [llength $registers]]
+}
+global_route -start_incremental
+foreach entry $late_leaves {
+    lassign $entry leaf input output count
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [$leaf getName]/A] \
+        -buffer_name clkbuf_eco_delay -net_name clknet_eco_delay
+    puts [format "%s: one buffer ahead for input slack %.1f ps, its %d registers' outputs %.1f ps" \
+        [$leaf getName] $input $count $output]
+}
+detailed_placement
+global_route -end_incremental -allow_congestion
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $drc_report -verbose 1
+routed_extraction $rules
+puts [format "late leaves: %d, setup %.1f ps, hold %.1f ps" [llength $late_leaves] [sta::worst_slack -max] [sta::worst_slack -min]]
+
 # Repair on extracted wires, as the routed stage does
-routed_timing_closure $routed_setup_margin $hold_margin $rules $drc_report
-recover_slvt $routed_setup_margin
+routed_timing_closure $eco_setup_margin $hold_margin $rules $drc_report
+recover_slvt $eco_setup_margin
 
 # Extraction drops the router's metal patches, so the database is routed once
 # more and written before the last extraction
