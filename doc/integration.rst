@@ -671,9 +671,15 @@ run. It takes the folders as they stand and fails if a file is missing.
    * - ``lib``
      - ``lrm_top_CORNER.lib``, ``lrm_slice_CORNER.lib`` (SS, TT, FF)
      - One session a level and corner in the layout tool's timer, from the
-       functional SDC without its driving cells and derates, on the routed
-       tree and sign-off's SPEF of that corner. The top's reads the slice's
-       Liberty of the same corner.
+       functional SDC without its driving cells, on the routed tree and
+       sign-off's SPEF of that corner. The SDC's derates stay in, so the
+       setup and hold arcs carry the level's own 5% of on-chip variation
+       (10% on the SRAMs) on its clock tree and input paths. In the slice's
+       views the clock-to-output and clock tree arcs came out the same as
+       without the derates, so the chip derates those itself. The top's
+       reads the slice's Liberty of the same corner. The views of releases
+       1.0 and 1.1 were written without the derates, and their check arcs
+       carry no on-chip variation.
    * - ``spef``
      - ``lrm_top_CORNER.spef``, ``lrm_slice_CORNER.spef``
      - Sign-off's own extraction of the revision's DEF, copied unchanged

@@ -347,6 +347,17 @@ area is standard cells without taps, in um2; utilization is the flow's.
      - 43,445, 43,445, 44,947
      -
 
+   * - `match_fifo_and_derated_views`_
+     - top
+     - a43c702
+     - functional ECO and fill
+     - +6.7 (flow); the grade -39.5
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 43,832
+     -
 .. _slice_first_synthesis: slice_first_synthesis.rst
 .. _top_second_route: top_second_route.rst
 .. _top_first_route: top_first_route.rst
@@ -371,3 +382,4 @@ area is standard cells without taps, in um2; utilization is the flow's.
 .. _grade_1500_flat_eco: grade_1500_flat_eco.rst
 .. _grade_1500_release_bars: grade_1500_release_bars.rst
 .. _release_1_1_signoff: release_1_1_signoff.rst
+.. _match_fifo_and_derated_views: match_fifo_and_derated_views.rst

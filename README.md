@@ -27,9 +27,36 @@ The block ships in two revisions. The base revision gives a pending insert
 priority over probes to its bank. In the ECO revision the probe wins unless
 the insert has already waited two cycles (specification, section "ECO
 revision"). The ECO is a patch on the routed base slice; the top's own
-layout is the same in both.
+layout is the same in both. The top's layout is placed and routed from its
+RTL as frozen at commit 76cb5f8, and the one change of the top's function
+since then, the verify engine's bound on the match FIFO, enters the routed
+top as a functional ECO of 5 cells added, 2 loads moved and 2 cells removed (`flow/top/functional_eco.tcl`).
 
 ## Targets and results
+
+Two faults of releases 1.0 and 1.1 have been mended since: the verify
+engine stopped comparing with seven of the match FIFO's eight records
+stored, and the Liberty views (the slice's for the top, and the delivered
+ones of both levels) left the level's own 5% of on-chip variation out of
+their setup and hold arcs (runs/match_fifo_and_derated_views.rst). The top
+was laid out again with both mends; the slice's layouts are those of the
+releases, with their views written again.
+
+Sign-off of the mended design on commit a43c702, one configuration at a
+time under `signoff run --release`, on this machine:
+
+| Configuration | Verdict | Setup at SS | Hold at FF | Other figures |
+|---|---|---|---|---|
+| `lrm_slice` | SIGNOFF PASS, 29 checks passed | +4.994 ps | +15.947 ps | figures and DEF checksum `6472ef266b20` as released |
+| `lrm_slice-eco` | SIGNOFF PASS, 30 checks passed | +13.773 ps | +15.945 ps | 184 ECO cells; DEF `d15d366f9a89` as released |
+| `lrm_top` | SIGNOFF FAIL, 29 checks passed, slack failed | -4.367 ps, one endpoint (`u_slice_3/hit_lane[2]` into `u_candidate.candidate_location[28]`) | +6.736 ps | DEF `14d7aee50abe`; electrical, clocks, ir, lvs, rtl, equiv and bench passed |
+| `lrm_top-eco` | not run whole; slack, electrical, clocks and frozen only | -7.771 ps, 11 endpoints | +6.736 ps | electrical, clocks and frozen passed |
+| `lrm_slice_1500`, `lrm_top_1500` | not run | | | the grade's top misses on the flow (below) |
+
+Own checks on the base revision's signed-off outputs (`make own-checks` with the signed-off folders): scan shift through all 48 chains, the chain inputs, the four-state reset, utilization (55.64%), channels (11.952 um), the SLVT share (top 24.85%, block 4.51%) and clock arrival across the levels (offset at most 14.8 ps of 30, at `u_slice_3`) pass. Flat timing fails at SS in func mode: slice to top -12.1 ps on the same path, top to slice +25.7 ps, top to top +17.0 ps; hold at FF and shift mode pass. The own checks were not run on the ECO revision. The flow reads the missing path at +6.7 ps (runs/match_fifo_and_derated_views.rst).
+
+The release tables below give the figures of the released layouts, whose top
+carries both faults.
 
 The figures come from the release run of release 1.0: `make release` on a
 fresh clone of commit 1f7b186 with an empty HOME, which rebuilt every layout
@@ -75,7 +102,7 @@ the largest clock arrival offset is 14.9 ps.
 
 ### Thin margins
 
-Three margins of the top are thin: the drop (1.913% of the top's 2%), the
+Three margins of the released top are thin: the drop (1.913% of the top's 2%), the
 slew at `load_slew26947/A` (312.8 ps of 320 ps) and flat setup (+3.3 ps, on
 the exchange path into the slices). They pass, and the ECO left the top's
 layout as it was, so they were left. What might raise them (more M7 straps
@@ -84,6 +111,13 @@ nearer the slices' pin edges) was not tried. The ECO slice's setup
 (+13.8 ps) is thin in the same way.
 
 ### 1.5 GHz grade
+
+The grade is open: its top, laid out again on the slice's derated views and
+brought to the match FIFO mend by the same functional ECO, misses setup by
+39.5 ps at SS on the flow's extraction (`rec_ready` into the record FIFOs),
+and paths through the slices' pins read -22.2 ps after its last repair
+(`signoff/pending`). It was not signed off again. The figures below are
+those of release 1.1's grade, which carries both faults.
 
 Figures from the release run of release 1.1: `make release` on a fresh clone
 of commit 57cefcf with an empty HOME (runs/release_1_1_signoff.rst), with the
@@ -184,9 +218,26 @@ slice with its report and equivalence proof, the hand-off views of both
 revisions on sign-off's parasitics (`make handoff`), the integration notes
 (doc/integration.rst), release 1.0 signed off under the release bars, and
 the 1.5 GHz grade, released as 1.1 and signed off under the release bars
-with release 1.0 in the same run. `signoff/pending` is empty.
+with release 1.0 in the same run. Since then: the verify engine's bound
+on the match FIFO, mended in the RTL and brought into the routed top by the
+functional ECO, and the bench's `match_fifo` run; the views written with
+each level's derates; the top laid out again; and the slice's and the ECO
+slice's sign-off runs, passed again under the release bars.
 
 Open:
+- The 1.5 GHz grade with both mends misses setup (39.5 ps on the flow's
+  extraction), listed in `signoff/pending`; it is not signed off.
+- The mended top misses setup in sign-off by 4.4 ps (base) and 7.8 ps (ECO
+  revision) on one slice-to-top path, listed in `signoff/pending`; neither
+  revision of the mended design is signed off, and `make release` fails;
+  flat timing reads that path at -12.1 ps.
+- The bench's `match_fifo` run stands outside sign-off's bench check, which
+  takes twelve runs at most: `make check-match-fifo` runs it on the base, ECO
+  and grade RTL in CI, and the top configurations give it as an extra bench
+  of coverage and mutants, which do not count it at a release.
+- The hand-off views of the mended design were not built; the delivered
+  views of releases 1.0 and 1.1 carry no on-chip variation in their check
+  arcs.
 - The grade's steps are not part of CI, except the proof that its record
   unit equals the released one; its builds and sign-offs would take CI well
   past 40 minutes. The grade builds as a setting (`make GRADE=1500`, into
@@ -218,6 +269,9 @@ passed in 3,275 s. The released layouts of commit
 ff00105 keep release 1.0's DEF checksums (base slice, top and ECO slice,
 runs/grade_1500_release_bars.rst).
 
+CI after the mends: a dry run of `.ci/run` on a clean clone of commit
+bff94e9 with an empty HOME, beside the sign-off runs of this work: {ci}.
+
 Known limits of the checks: the verify cache, the delay line and the index
 SRAMs have typical timing views only, so every path through them is an
 estimate with a 10% derate. The record FIFO's entry gates keep one free entry
@@ -240,7 +294,14 @@ layout steps in another, side by side (`scripts/ci_steps.txt`).
 runs the sign-off command on the four
 configurations (`signoff/lrm_slice.toml`, `lrm_top.toml`, `lrm_slice_eco.toml`,
 `lrm_top_eco.toml`) and then the own checks on the signed-off outputs of
-each revision. Other targets: `make slice-route`, `make slice-gds`,
+each revision. The top's flow synthesizes its layout's netlist from the RTL
+as frozen (`flow/top/frozen/` takes later changes back on a copy), routes
+it, and its functional ECO stage (`flow/top/functional_eco.tcl`, with the
+edit list of `flow/eco/patch.py` against the netlist of the RTL as it
+stands) brings the routed top to the RTL before fill. `make
+check-match-fifo` runs the bench's `match_fifo` run on the RTL of the base,
+ECO and grade. `flow/slice/ocv_views.tcl` is outside the build: it runs at
+commit 57cefcf, where the grade's last repair read its views. Other targets: `make slice-route`, `make slice-gds`,
 `make slice-views`, `make top-route`, `make top-gds`, `make eco` (the ECO
 slice, its report in `build/eco/slice/reports/eco_report.txt`, its views and
 the top's GDS with it), `make eco-equivalence`, `make slice-signoff`,
