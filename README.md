@@ -12,8 +12,9 @@ logic.
 
 ![Routed block: four slices in the corners with their 16 index SRAMs and pin edges facing the spine, and the spine with the verify cache, the delay line and the top's placed cells](doc/pictures/lrm_top_routed.png)
 
-The picture is the routed top of commit ef91850 with the routed slice of
-commit 76cb5f8 drawn into each slice instance: index SRAMs in orange, the
+The picture is the routed top of commit a43c702 (the top laid out again
+with its functional ECO, DEF `14d7aee50abe`) with the released routed slice
+(DEF `6472ef266b20`) drawn into each slice instance: index SRAMs in orange, the
 verify cache in green, the delay line in purple, SRAM pin edges in black, the
 top's cells in dark blue, the slices' cells in light blue, the slices' and the
 top's pin edges in red and the M8 and M9 supply straps in grey. It is drawn in
