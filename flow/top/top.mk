@@ -183,8 +183,30 @@ $(TOP_ROUTED_DB): $(TOP_PRE_ECO_DB) $(TOP_ECO)/patch.tcl flow/top/functional_eco
 
 top-function-synth: $(TOP_FUNCTION_NETLIST)
 
-$(TOP_BUILD)/final/lrm_top.def: $(TOP_ROUTED_DB) flow/top/fill.tcl flow/top/libraries.tcl $(PNR_HOOKS)
-	$(TOP_ENV) TOP_ROUTED_DB=$(TOP_ROUTED_DB) $(call pnr_run,flow/top/fill.tcl) > $(TOP_BUILD)/10_fill.log 2>&1
+# Slices' clock trim
+# The routed top is extracted as sign-off extracts it, in sign-off's timer
+# from LEF and DEF, and each slice's own clock feed is trimmed on those
+# parasitics (flow/top/slice_clocks.tcl). Fill takes that database.
+TOP_TRIMMED_DB := $(TOP_BUILD)/9_slice_clocks.odb
+TOP_SIGNOFF_SPEF := $(TOP_BUILD)/9_functional_eco.spef
+TOP_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+TOP_EXTRACT_LEFS = $(TOP_LEF_DIR)/asap7_tech_1x_201209.lef \
+    $(foreach flavor,L R SL,$(TOP_LEF_DIR)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+    $(TOP_LEF_DIR)/fakeram7_256x256.lef $(TOP_LEF_DIR)/fakeregfile_128x64.lef $(SLICE_LEF)
+
+$(TOP_BUILD)/9_functional_eco.def: $(TOP_ROUTED_DB) flow/common/write_def.tcl
+	DEF_DB=$(TOP_ROUTED_DB) DEF_FILE=$@ $(call pnr_run,flow/common/write_def.tcl) > $(TOP_BUILD)/9_functional_eco_def.log 2>&1
+
+$(TOP_SIGNOFF_SPEF): $(TOP_BUILD)/9_functional_eco.def flow/top/signoff_extraction.tcl $(SLICE_LEF)
+	EXTRACT_LEFS="$(TOP_EXTRACT_LEFS)" EXTRACT_DEF=$(TOP_BUILD)/9_functional_eco.def EXTRACT_SPEF=$@ \
+	    $(call sta_run,flow/top/signoff_extraction.tcl) > $(TOP_BUILD)/9_functional_eco_spef.log 2>&1
+
+$(TOP_TRIMMED_DB): $(TOP_ROUTED_DB) $(TOP_SIGNOFF_SPEF) flow/top/slice_clocks.tcl $(TOP_CORNER_VIEWS) $(TOP_SDC)
+	$(TOP_ENV) TOP_ROUTED_DB=$(TOP_ROUTED_DB) TOP_SIGNOFF_SPEF=$(TOP_SIGNOFF_SPEF) $(call pnr_run,flow/top/slice_clocks.tcl) \
+	    > $(TOP_BUILD)/9_slice_clocks.log 2>&1
+
+$(TOP_BUILD)/final/lrm_top.def: $(TOP_TRIMMED_DB) flow/top/fill.tcl flow/top/libraries.tcl $(PNR_HOOKS)
+	$(TOP_ENV) TOP_ROUTED_DB=$(TOP_TRIMMED_DB) $(call pnr_run,flow/top/fill.tcl) > $(TOP_BUILD)/10_fill.log 2>&1
 
 top-route: $(TOP_BUILD)/final/lrm_top.def
 
