@@ -792,6 +792,24 @@ setup path (``rec_ready`` into the record FIFO) and worst hold path (into
 cache bank 4) lie in the top's own logic. Its sign-off run therefore gave the
 same worst slack to the last digit, although it read the ECO slice's views.
 
+The views of the mended design (the verify engine's bound on the match
+FIFO mended, the views written with the derates, the top laid out again)
+were built in the same way from its sign-off runs on commit e5b374f (run
+record *Slices' clock trim on sign-off's extraction*), and all sixteen SDC
+checks passed. The slice's figures are those of the table above. The top's
+worst setup at SS in ``func`` reads +5.280 ps (base) and +5.007 ps (ECO)
+with the delivered views, against sign-off's +5.892 ps in both, and its
+worst setup from inputs reads +5.892 ps in all three. The gap stays within
+the check's 2 ps. It comes from the slice's views: sign-off's run of the top
+reads the views that the slice's flow writes on the layout tool's own
+extraction, and the delivered slice views are written on sign-off's SPEF of
+the slice. At SS the delivered slice view's clock tree arc is 8.25 ps
+longer than in the view that sign-off's run reads, its setup arcs are
+7.8 ps shorter and its clock-to-output arcs 3.8 ps longer on the mean, by
+up to 14.2 ps (``hit_location[28]``; ``flow/handoff/liberty_compare.py``
+on the two files). Hold at FF reads +6.736 ps in both modes and both revisions, and
+setup in ``shift`` +4,719.607 ps.
+
 The delivered views of the base revision took 503 s of sessions and those of
 the ECO revision 457 s, one session at a time with four threads (sum of
 ``logs/times.txt``, 44 steps each). The twelve SDC sessions of a revision

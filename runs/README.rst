@@ -358,6 +358,18 @@ area is standard cells without taps, in um2; utilization is the flow's.
      - 0
      - 43,832
      -
+   * - `slice_clock_trim`_
+     - top, ECO top
+     - e5b374f
+     - sign-off under the release bars, PASS
+     - +5.892, +5.892
+     - 0
+     - +6.736, +6.736
+     - 0
+     - 0
+     - 43,832
+     -
+
 .. _slice_first_synthesis: slice_first_synthesis.rst
 .. _top_second_route: top_second_route.rst
 .. _top_first_route: top_first_route.rst
@@ -383,3 +395,4 @@ area is standard cells without taps, in um2; utilization is the flow's.
 .. _grade_1500_release_bars: grade_1500_release_bars.rst
 .. _release_1_1_signoff: release_1_1_signoff.rst
 .. _match_fifo_and_derated_views: match_fifo_and_derated_views.rst
+.. _slice_clock_trim: slice_clock_trim.rst

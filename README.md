@@ -12,8 +12,10 @@ logic.
 
 ![Routed block: four slices in the corners with their 16 index SRAMs and pin edges facing the spine, and the spine with the verify cache, the delay line and the top's placed cells](doc/pictures/lrm_top_routed.png)
 
-The picture is the routed top of commit a43c702 (the top laid out again
-with its functional ECO, DEF `14d7aee50abe`) with the released routed slice
+The picture is the routed top of commit d88211d (the top laid out again
+with its functional ECO and the slices' clock trim, DEF `f5e833690df9`;
+drawn from it, the picture is byte for byte that of commit a43c702, since
+the trim changes four cells' threshold flavour only) with the released routed slice
 (DEF `6472ef266b20`) drawn into each slice instance: index SRAMs in orange, the
 verify cache in green, the delay line in purple, SRAM pin edges in black, the
 top's cells in dark blue, the slices' cells in light blue, the slices' and the
@@ -32,6 +34,10 @@ layout is the same in both. The top's layout is placed and routed from its
 RTL as frozen at commit 76cb5f8, and the one change of the top's function
 since then, the verify engine's bound on the match FIFO, enters the routed
 top as a functional ECO of 5 cells added, 2 loads moved and 2 cells removed (`flow/top/functional_eco.tcl`).
+A last stage then extracts the routed top as sign-off does and moves
+buffers of each slice's own clock feed to SLVT where that evens out the
+slice's output and input setup slack (`flow/top/slice_clocks.tcl`; four
+buffers of `u_slice_3`'s feed).
 
 ## Targets and results
 
@@ -43,18 +49,29 @@ their setup and hold arcs (runs/match_fifo_and_derated_views.rst). The top
 was laid out again with both mends; the slice's layouts are those of the
 releases, with their views written again.
 
-Sign-off of the mended design on commit a43c702, one configuration at a
-time under `signoff run --release`, on this machine:
+Sign-off of the mended design, one configuration at a time under
+`signoff run --release`, on this machine. The tops' runs are of commit
+e5b374f. The slices' runs are of commit a43c702; the slices' flows and
+layouts have not changed since (later commits changed the top's flow and
+documents), and the tops' runs read the same slice DEFs and views:
 
 | Configuration | Verdict | Setup at SS | Hold at FF | Other figures |
 |---|---|---|---|---|
 | `lrm_slice` | SIGNOFF PASS, 29 checks passed | +4.994 ps | +15.947 ps | figures and DEF checksum `6472ef266b20` as released |
 | `lrm_slice-eco` | SIGNOFF PASS, 30 checks passed | +13.773 ps | +15.945 ps | 184 ECO cells; DEF `d15d366f9a89` as released |
-| `lrm_top` | SIGNOFF FAIL, 29 checks passed, slack failed | -4.367 ps, one endpoint (`u_slice_3/hit_lane[2]` into `u_candidate.candidate_location[28]`) | +6.736 ps | DEF `14d7aee50abe`; electrical, clocks, ir, lvs, rtl, equiv and bench passed |
-| `lrm_top-eco` | not run whole; slack, electrical, clocks and frozen only | -7.771 ps, 11 endpoints | +6.736 ps | electrical, clocks and frozen passed |
+| `lrm_top` | SIGNOFF PASS, 30 checks passed | +5.892 ps (`rec_ready` into `u_record.u_match_fifo.head_data[6]`); `u_slice_3`'s outputs +17.9 ps, inputs +7.5 ps | +6.736 ps | DEF `f5e833690df9`; drop 1.913%, port skew 20.7 ps, power 710.8 mW |
+| `lrm_top-eco` | SIGNOFF PASS, 31 checks passed | +5.892 ps (the same path); `u_slice_3`'s outputs +14.5 ps, inputs +17.1 ps | +6.736 ps | the same top layout with the ECO slices; power 711.2 mW |
 | `lrm_slice_1500`, `lrm_top_1500` | not run | | | the grade's top misses on the flow (below) |
 
-Own checks on the base revision's signed-off outputs (`make own-checks` with the signed-off folders): scan shift through all 48 chains, the chain inputs, the four-state reset, utilization (55.64%), channels (11.952 um), the SLVT share (top 24.85%, block 4.51%) and clock arrival across the levels (offset at most 14.8 ps of 30, at `u_slice_3`) pass. Flat timing fails at SS in func mode: slice to top -12.1 ps on the same path, top to slice +25.7 ps, top to top +17.0 ps; hold at FF and shift mode pass. The own checks were not run on the ECO revision. The flow reads the missing path at +6.7 ps (runs/match_fifo_and_derated_views.rst).
+Own checks on the signed-off outputs (`make own-checks` with the signed-off
+folders), both revisions: scan shift through all 48 chains, the chain
+inputs, the four-state reset, utilization (55.64%, ECO 55.65%), channels (11.952 um),
+the SLVT share (top 24.86%, block 4.51%), flat timing at SS and FF in both
+modes and clock arrival across the levels all pass. Flat timing at SS in func mode reads +3.3 ps of setup in both (`rec_ready` into the match FIFO's head, a path of the top alone; slice to top +8.6 ps base and +6.5 ps ECO, top to slice +14.2 and +24.3 ps) and +6.8 ps of hold at FF; the largest clock arrival offset is 12.0 ps (ECO 12.2 ps) of 30, at `u_slice_2`.
+
+The hand-off views of the mended design are built (`make handoff
+REVISION=base` and `REVISION=eco`), with every SDC check of both levels,
+modes and corners passed: the delivered SDC's setup at SS and hold at FF agree with sign-off's within 0.885 ps (the top's func setup, 5.007 ps against 5.892 ps in the ECO revision; the check allows 2 ps). The block's drop, the top's at a slice plus the slice's own, is 2.24% on `VDD` and 2.00% on `VSS` (ECO 2.25% and 2.04%), which leaves the chip 0.76% and 1.00% (ECO 0.75% and 0.96%) of the specification's 3%.
 
 The release tables below give the figures of the released layouts, whose top
 carries both faults.
@@ -192,16 +209,18 @@ grade's layouts those of its earlier run on commit ff00105. To save time,
 the grade's two levels were built in the same clone beside the released
 builds before `make release` reached them; it found them up to date.
 
-Commits after 57cefcf change documents, `runs/signoff.csv` (the grade top's
-recorded setup, hold and cell area, renewed from its last layout) and the
-hand-off's Liberty comparison (`make handoff-compare`); the flows and the
-RTL are the same. `make handoff` built the base revision's and the grade's
+The commits after 57cefcf up to the one before 392d483 change documents,
+`runs/signoff.csv` (the grade top's recorded setup, hold and cell area,
+renewed from its last layout) and the hand-off's Liberty comparison (`make
+handoff-compare`); the flows and the RTL are those of the release. Commit
+392d483 and later mend the two faults named under Targets and results. `make handoff` built the base revision's and the grade's
 views from the release run's build and sign-off runs, with every SDC check
 passed. The integration notes give the grade's differences from release
 1.0, among them its Liberty views arc by arc against release 1.0's (the same
-pins and arcs at every corner). The views in `build/handoff/base` and `eco` belong to release
-1.0's base and ECO revisions, those in `build/handoff/grade_1500` to the
-1.5 GHz grade of the base revision.
+pins and arcs at every corner). In the build on this machine, the views in `build/handoff/base` and `eco`
+now belong to the mended design's base and ECO revisions (Targets and
+results), those in `build/handoff/grade_1500` to release 1.1's 1.5 GHz
+grade of the base revision.
 
 ## Status
 
@@ -222,23 +241,31 @@ the 1.5 GHz grade, released as 1.1 and signed off under the release bars
 with release 1.0 in the same run. Since then: the verify engine's bound
 on the match FIFO, mended in the RTL and brought into the routed top by the
 functional ECO, and the bench's `match_fifo` run; the views written with
-each level's derates; the top laid out again; and the slice's and the ECO
-slice's sign-off runs, passed again under the release bars.
+each level's derates; the top laid out again, with a last stage that trims
+the slices' clock feeds on sign-off's extraction; SIGNOFF PASS under the
+release bars for `lrm_slice`, `lrm_slice-eco`, `lrm_top` and `lrm_top-eco`;
+every own check on both revisions; and both revisions' hand-off views.
 
 Open:
 - The 1.5 GHz grade with both mends misses setup (39.5 ps on the flow's
   extraction), listed in `signoff/pending`; it is not signed off.
-- The mended top misses setup in sign-off by 4.4 ps (base) and 7.8 ps (ECO
-  revision) on one slice-to-top path, listed in `signoff/pending`; neither
-  revision of the mended design is signed off, and `make release` fails;
-  flat timing reads that path at -12.1 ps.
+- Since the grade's row stands in `signoff/pending`, `make release` fails at
+  the grade's sign-off; the mended design is not released.
 - The bench's `match_fifo` run stands outside sign-off's bench check, which
   takes twelve runs at most: `make check-match-fifo` runs it on the base, ECO
   and grade RTL in CI, and the top configurations give it as an extra bench
   of coverage and mutants, which do not count it at a release.
-- The hand-off views of the mended design were not built; the delivered
-  views of releases 1.0 and 1.1 carry no on-chip variation in their check
-  arcs.
+- The delivered views of releases 1.0 and 1.1 carry no on-chip variation
+  in their check arcs; those of the mended design do.
+- The slices' clock trim judges the top with the base slices' views only;
+  the ECO revision's figures above come from its own sign-off run.
+- The slice's views that the top's flow and sign-off read are written on
+  the layout tool's extraction, the delivered ones on sign-off's, which
+  reads long wires slower (runs/slice_clock_trim.rst). With the delivered
+  views the top's worst setup at SS reads +5.280 ps (base) and +5.007 ps
+  (ECO) against sign-off's +5.892 ps. Writing the views for the top from
+  the slice's sign-off extraction, and laying the top out against them,
+  was not done.
 - The grade's steps are not part of CI, except the proof that its record
   unit equals the released one; its builds and sign-offs would take CI well
   past 40 minutes. The grade builds as a setting (`make GRADE=1500`, into
@@ -271,7 +298,9 @@ ff00105 keep release 1.0's DEF checksums (base slice, top and ECO slice,
 runs/grade_1500_release_bars.rst).
 
 CI after the mends: a dry run of `.ci/run` on a clean clone of commit
-bff94e9 with an empty HOME, beside the sign-off runs of this work: {ci}.
+bff94e9 with an empty HOME, beside the sign-off runs of that work, passed 28
+of 28 steps in about 78 min, and the landing of commit 116bf35 passed in
+3,728 s.
 
 Known limits of the checks: the verify cache, the delay line and the index
 SRAMs have typical timing views only, so every path through them is an
@@ -299,7 +328,10 @@ each revision. The top's flow synthesizes its layout's netlist from the RTL
 as frozen (`flow/top/frozen/` takes later changes back on a copy), routes
 it, and its functional ECO stage (`flow/top/functional_eco.tcl`, with the
 edit list of `flow/eco/patch.py` against the netlist of the RTL as it
-stands) brings the routed top to the RTL before fill. `make
+stands) brings the routed top to the RTL. Before fill, the routed top is
+extracted as sign-off extracts it, in sign-off's timer from LEF and DEF
+(`flow/top/signoff_extraction.tcl`), and `flow/top/slice_clocks.tcl` trims
+each slice's own clock feed on that extraction (runs/slice_clock_trim.rst). `make
 check-match-fifo` runs the bench's `match_fifo` run on the RTL of the base,
 ECO and grade. `flow/slice/ocv_views.tcl` is outside the build: it runs at
 commit 57cefcf, where the grade's last repair read its views. Other targets: `make slice-route`, `make slice-gds`,
