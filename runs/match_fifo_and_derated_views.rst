@@ -165,6 +165,11 @@ paths through the slices' pins read -22.2 ps after its last repair. Laid
 out from the mended RTL instead, it had left -23.9 ps. It was not signed
 off, and ``signoff/pending`` lists it.
 
+The grade's slice, whose layout is release 1.1's (DEF ``8e55e7efa424``),
+was signed off again on commit 1d347b4 on 2026-12-25 under ``--release``:
+``SIGNOFF PASS lrm_slice_1500: 30 passed``, setup +5.777 ps at SS and hold
++16.186 ps at FF, as in release 1.1.
+
 Sign-off and own checks of the last layout
 ------------------------------------------
 

@@ -61,7 +61,8 @@ documents), and the tops' runs read the same slice DEFs and views:
 | `lrm_slice-eco` | SIGNOFF PASS, 30 checks passed | +13.773 ps | +15.945 ps | 184 ECO cells; DEF `d15d366f9a89` as released |
 | `lrm_top` | SIGNOFF PASS, 30 checks passed | +5.892 ps (`rec_ready` into `u_record.u_match_fifo.head_data[6]`); `u_slice_3`'s outputs +17.9 ps, inputs +7.5 ps | +6.736 ps | DEF `f5e833690df9`; drop 1.913%, port skew 20.7 ps, power 710.8 mW |
 | `lrm_top-eco` | SIGNOFF PASS, 31 checks passed | +5.892 ps (the same path); `u_slice_3`'s outputs +14.5 ps, inputs +17.1 ps | +6.736 ps | the same top layout with the ECO slices; power 711.2 mW |
-| `lrm_slice_1500`, `lrm_top_1500` | not run | | | the grade's top misses on the flow (below) |
+| `lrm_slice_1500` | SIGNOFF PASS, 30 checks passed | +5.777 ps | +16.186 ps | run of commit 1d347b4; DEF `8e55e7efa424` as released in 1.1 |
+| `lrm_top_1500` | not run | | | the grade's top misses on the flow (below) |
 
 Own checks on the signed-off outputs (`make own-checks` with the signed-off
 folders), both revisions: scan shift through all 48 chains, the chain
@@ -134,8 +135,9 @@ The grade is open: its top, laid out again on the slice's derated views and
 brought to the match FIFO mend by the same functional ECO, misses setup by
 39.5 ps at SS on the flow's extraction (`rec_ready` into the record FIFOs),
 and paths through the slices' pins read -22.2 ps after its last repair
-(`signoff/pending`). It was not signed off again. The figures below are
-those of release 1.1's grade, which carries both faults.
+(`signoff/pending`). Its top was not signed off again; its slice, whose
+layout is release 1.1's, passed again (`lrm_slice_1500` above). The figures
+below are those of release 1.1's grade, which carries both faults.
 
 Figures from the release run of release 1.1: `make release` on a fresh clone
 of commit 57cefcf with an empty HOME (runs/release_1_1_signoff.rst), with the
