@@ -14,14 +14,16 @@ Cause
 
 The launch clock of the path reached ``u_slice_3/clk`` at 328.6 ps on the
 flow's extraction and at 337.8 ps in sign-off. The gap grows along the
-slice's own clock feed (six buffers of the tree builder and two of the
-slice balancing, each driving a long wire), by 2 to 3 ps a stage. Both
+slice's own clock feed (six repeaters that the top's clock stage puts
+along the way from the port, each driving a long wire, and two buffers of
+the slice balancing), by 2 to 3 ps a stage. Both
 extractions give these nets the same total resistance and capacitance
 within 2% (for example ``clknet_feed13762``: 1,188.2 ohm and 11.9 fF in
 sign-off's file, 1,181.4 ohm and 11.8 fF in the flow's), but the layout
 tool cuts each into about 26 resistors where sign-off's timer makes 7 to 10.
-That was the only difference found between the two files on these nets. The via resistances are the same in
-both (the probe set them as sign-off does; slack did not change).
+That was the only difference found between the two files on these nets.
+The via resistances are the same in both (a probe that set them as
+sign-off does read the same slack).
 
 Probes on the routed top, each in the layout tool:
 
@@ -45,10 +47,10 @@ The layout tool's timer reads that path 7.5 ps slower than sign-off's timer
 on the same file (the rising data edge, with an 18 ps setup arc, against
 the falling one). Flat timing, in sign-off's timer with the slices'
 netlists, had read -12.1 ps, and the clock arrival check had put
-``u_slice_3``'s registers 14.8 ps after the top's. The tree step adds whole
-buffers (about 24 ps at SS) to a slice's feed until its registers come
-within 10 ps of the top's, so a slice can end up to a buffer late; slice 3
-got two on global routes.
+``u_slice_3``'s registers 14.8 ps after the top's. The balancing adds whole
+buffers (about 24 ps at SS) to a slice's feed while its registers are more
+than 10 ps ahead of the top's, so a slice can end up to about 14 ps after
+them; slice 3 got two on global routes.
 
 The stage
 ---------
