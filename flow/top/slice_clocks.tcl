@@ -2,17 +2,17 @@
 # TOP_ROUTED_DB names the routed top and TOP_SIGNOFF_SPEF its parasitics as
 # sign-off extracts them (flow/top/signoff_extraction.tcl).
 #
-# The tree step clocks each slice a whole buffer at a time (about 24 ps at
-# SS) until its registers come within slice_step of the top's, so a slice
-# can end up to a buffer's delay late. On the top laid out at commit
-# a43c702, u_slice_3's registers were clocked 14.8 ps after the top's in
-# flat timing, and its outputs into the candidate stage missed setup by
-# 4.4 ps in sign-off while its inputs had 27.2 ps in hand. Here the buffers
-# of each slice's own clock feed, from its pin back to the first branch,
-# move to the SLVT flavour of the same footprint, one at a time from the
-# pin, while that raises the lesser of the slice's worst output and worst
-# input setup slack and both keep hold_margin of hold. A swap of flavour
-# moves no wire, so the parasitics that are read stay true.
+# The balancing of the tree steps adds whole buffers (about 24 ps at SS) to
+# a slice's feed while its registers are more than slice_step ahead of the
+# top's, so a slice can end up to about 14 ps after them. On the top laid
+# out at commit a43c702, u_slice_3's registers were clocked 14.8 ps after
+# the top's in flat timing, and its outputs into the candidate stage missed
+# setup by 4.4 ps in sign-off while its inputs had 27.2 ps in hand. Here
+# the buffers of each slice's own clock feed, from its pin back to the
+# first branch, move to the SLVT flavour of the same footprint, one at a
+# time from the pin, while that raises the lesser of the slice's worst
+# output and worst input setup slack and both keep hold_margin of hold. A
+# swap of flavour moves no wire, so the parasitics that are read stay true.
 
 source [file join [file dirname [info script]] corners.tcl]
 read_corners {SS FF}
