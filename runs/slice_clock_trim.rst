@@ -131,3 +131,8 @@ every SDC check passed; the largest gap to sign-off's figure was the top's
 func setup at SS, 5.280 ps in the delivered SDC's session against 5.892 ps
 (the check allows 2 ps). In the ECO revision the same gap was 0.885 ps
 (5.007 against 5.892 ps).
+
+A dry run of ``.ci/run`` on a clean clone of commit 1d347b4 with an empty
+HOME passed 28 of 28 steps in 67 min 10 s (``top-route`` 2,435 s, the trim
+included), and rebuilt the top's final DEF with the signed-off checksum
+``f5e833690df9``; its trim swapped the same 4 buffers.
