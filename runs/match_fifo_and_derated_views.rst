@@ -165,6 +165,20 @@ paths through the slices' pins read -22.2 ps after its last repair. Laid
 out from the mended RTL instead, it had left -23.9 ps. It was not signed
 off, and ``signoff/pending`` lists it.
 
+One more attempt on the grade's top, on 2026-12-25: its record FIFOs'
+heads, pointers and counts and the record register stood up to 306 um north
+of the south edge where ``rec_ready`` enters (the released top's within
+264 um, most within 121 um), and ``rec_ready`` reached them through four
+buffers in a row. Those 343 registers were put in an inclusive region over
+the spine's southern 80 um ahead of global placement. The placer left them
+along the region's northern edge, pulled by the FIFO entries and the
+candidate stage, and the south end's crowding moved the miss to the
+ingress: after the tree's repair setup read -138.5 ps (-60.8 ps before) and
+on global routes -110.4 ps with -33,204 ps in all (-85.1 and -17,896 ps
+before), worst ``u_candidate.candidate_position[2]`` into
+``u_record.rec_data[123]`` and ``in_data`` into ``u_ingress.newest_beat``.
+The region was dropped and is not in the tree.
+
 The grade's slice, whose layout is release 1.1's (DEF ``8e55e7efa424``),
 was signed off again on commit 1d347b4 on 2026-12-25 under ``--release``:
 ``SIGNOFF PASS lrm_slice_1500: 30 passed``, setup +5.777 ps at SS and hold
