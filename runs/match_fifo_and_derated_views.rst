@@ -167,8 +167,8 @@ off, and ``signoff/pending`` lists it.
 
 One more attempt on the grade's top, on 2026-12-25: its record FIFOs'
 heads, pointers and counts and the record register stood up to 306 um north
-of the south edge where ``rec_ready`` enters (the released top's within
-264 um, most within 121 um), and ``rec_ready`` reached them through four
+of the south edge where ``rec_ready`` enters (the base top's within
+264 um, the two heads' means at 48 and 121 um), and ``rec_ready`` reached them through four
 buffers in a row. Those 343 registers were put in an inclusive region over
 the spine's southern 80 um ahead of global placement. The placer left them
 along the region's northern edge, pulled by the FIFO entries and the
