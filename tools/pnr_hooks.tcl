@@ -64,3 +64,16 @@ proc eco_setup_repair {setup_margin rules drc_report} {
     repair_routed_timing -setup_margin $setup_margin -skip_hold -more_rounds -all_gains \
         -extract_args [list -ext_model_file $rules] -route_args [list -output_drc $drc_report]
 }
+
+# A step that is kept only if it pays, its wires included
+proc open_trial {} {
+    begin_trial
+}
+
+proc close_trial {outcome} {
+    if {$outcome eq "keep"} {
+        end_trial -keep
+    } else {
+        end_trial -undo
+    }
+}
