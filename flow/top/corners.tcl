@@ -521,7 +521,10 @@ proc recover_slvt {margin} {
 # ran past the register to it and back, and sign-off read that end 0.4 ps
 # short. After the routed repair, each record register that still has less
 # than the margin gets its select, and any buffers between, set on its own
-# location, and the moved cells are legalized and routed again.
+# location, and the moved cells are legalized and routed again. Where many
+# registers miss, the moves pull rec_ready's tree apart: on a grade top with
+# 351 cells to move, setup went from -47.9 ps to -71.0 ps. The moves are
+# kept only where the worst setup slack gains.
 proc record_selects {margin} {
     set block [ord::get_db_block]
     set cells {}
@@ -555,6 +558,8 @@ proc eco_record_selects {margin rules drc_report} {
     set cells [record_selects $margin]
     puts "record selects: [llength $cells] cells to move beside their registers"
     if {![llength $cells]} return
+    set before [sta::worst_slack -max]
+    open_trial
     global_route -start_incremental
     foreach entry $cells {
         lassign $entry gate x y
@@ -564,7 +569,14 @@ proc eco_record_selects {margin rules drc_report} {
     global_route -end_incremental -allow_congestion
     detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $drc_report -verbose 1
     routed_extraction $rules
-    puts [format "record selects moved: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+    set after [sta::worst_slack -max]
+    puts [format "record selects moved: setup %.1f ps, hold %.1f ps" $after [sta::worst_slack -min]]
+    if {$after <= $before} {
+        close_trial undo
+        puts [format "record selects: moves taken back, setup %.1f ps" [sta::worst_slack -max]]
+    } else {
+        close_trial keep
+    }
 }
 
 # Port registers' clocks

@@ -159,7 +159,7 @@ endif
 # and the ECO stage adds its cells to the routed top, routes them and repairs
 # the routed top as the routed stage does. Fill takes that database.
 TOP_ECO := $(TOP_BUILD)/functional_eco
-TOP_ROUTED_DB := $(TOP_BUILD)/9_functional_eco.odb
+TOP_ECO_DB := $(TOP_BUILD)/9_functional_eco.odb
 TOP_ECO_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 TOP_ECO_CELL_LIBS = $(foreach flavor,LVT RVT SLVT, \
     $(TOP_ECO_LIB_DIR)/asap7sc7p5t_SEQ_$(flavor)_SS_nldm_220123.lib \
@@ -177,9 +177,20 @@ $(TOP_ECO)/patch.tcl: $(TOP_ECO)/routed.v $(TOP_FUNCTION_NETLIST) flow/eco/patch
 	    --json $(TOP_ECO)/patch.json --tcl $@ --report $(TOP_ECO)/patch.txt --anchor u_verify.record_valid \
 	    --inserted 'scan_out*' > $(TOP_ECO)/patch.log 2>&1 || { rm -f $@; tail -n 20 $(TOP_ECO)/patch.log; exit 1; }
 
-$(TOP_ROUTED_DB): $(TOP_PRE_ECO_DB) $(TOP_ECO)/patch.tcl flow/top/functional_eco.tcl $(TOP_CORNER_VIEWS) $(TOP_SDC)
+$(TOP_ECO_DB): $(TOP_PRE_ECO_DB) $(TOP_ECO)/patch.tcl flow/top/functional_eco.tcl $(TOP_CORNER_VIEWS) $(TOP_SDC)
 	$(TOP_ENV) TOP_PRE_ECO_DB=$(TOP_PRE_ECO_DB) TOP_ECO=$(TOP_ECO) $(call pnr_run,flow/top/functional_eco.tcl) \
 	    > $(TOP_BUILD)/9_functional_eco.log 2>&1
+
+# A grade's routed top clocks its late port registers one leaf buffer later
+# (flow/top/late_registers.tcl)
+ifneq ($(GRADE),)
+TOP_ROUTED_DB := $(TOP_BUILD)/9_late_registers.odb
+
+$(TOP_ROUTED_DB): $(TOP_ECO_DB) flow/top/late_registers.tcl $(TOP_CORNER_VIEWS) $(TOP_SDC)
+	$(TOP_ENV) $(call pnr_run,flow/top/late_registers.tcl) > $(TOP_BUILD)/9_late_registers.log 2>&1
+else
+TOP_ROUTED_DB := $(TOP_ECO_DB)
+endif
 
 top-function-synth: $(TOP_FUNCTION_NETLIST)
 
