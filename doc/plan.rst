@@ -1672,7 +1672,15 @@ the top's grid under M9"):
        repair's 30 ps hold margin no longer pads the stream inputs' data
        pins. Leaves whose registers miss and whose outputs have room are
        clocked up to 25 ps later. A select left far from its register is set
-       beside it by a scripted ECO after the routed repair.
+       beside it by a scripted ECO after the routed repair, which is kept
+       only where the worst setup slack gains. On the mended top the FIFOs'
+       pointers, counts and flags and the output valid are held in the
+       middle column within 40 um of the verify cache's lower edge, and
+       after the functional ECO the record registers that still miss get
+       leaf buffers of their own where their port registers stay within
+       28 ps after the mean arrival. The
+       mended top still misses on this class (run record "1.5 GHz grade:
+       the record stream on the mended top").
    * - Boundary paths, beat, exchange and hits (G2)
      - The routed repair of the grade's top aims 10 ps past zero, since
        sign-off read those paths up to 11 ps slower than the flow. The

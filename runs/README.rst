@@ -370,6 +370,18 @@ area is standard cells without taps, in um2; utilization is the flow's.
      - 43,832
      -
 
+   * - `grade_1500_record_stream`_
+     - grade top
+     - 17a3d49
+     - late registers; sign-off slack, clocks, electrical
+     - -17.8 (flow), -22.1 (sign-off)
+     - -1,351 (flow)
+     - +10.1 (flow), +6.2 (sign-off)
+     - 0
+     - 0 (router's check)
+     - 47,501
+     -
+
 .. _slice_first_synthesis: slice_first_synthesis.rst
 .. _top_second_route: top_second_route.rst
 .. _top_first_route: top_first_route.rst
@@ -396,3 +408,4 @@ area is standard cells without taps, in um2; utilization is the flow's.
 .. _release_1_1_signoff: release_1_1_signoff.rst
 .. _match_fifo_and_derated_views: match_fifo_and_derated_views.rst
 .. _slice_clock_trim: slice_clock_trim.rst
+.. _grade_1500_record_stream: grade_1500_record_stream.rst

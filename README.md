@@ -62,7 +62,7 @@ documents), and the tops' runs read the same slice DEFs and views:
 | `lrm_top` | SIGNOFF PASS, 30 checks passed | +5.892 ps (`rec_ready` into `u_record.u_match_fifo.head_data[6]`); `u_slice_3`'s outputs +17.9 ps, inputs +7.5 ps | +6.736 ps | DEF `f5e833690df9`; drop 1.913%, port skew 20.7 ps, power 710.8 mW |
 | `lrm_top-eco` | SIGNOFF PASS, 31 checks passed | +5.892 ps (the same path); `u_slice_3`'s outputs +14.5 ps, inputs +17.1 ps | +6.736 ps | the same top layout with the ECO slices; power 711.2 mW |
 | `lrm_slice_1500` | SIGNOFF PASS, 30 checks passed | +5.777 ps | +16.186 ps | run of commit 1d347b4; DEF `8e55e7efa424` as released in 1.1 |
-| `lrm_top_1500` | not run | | | the grade's top misses on the flow (below) |
+| `lrm_top_1500` | slack, clocks and electrical only: slack fails | -22.122 ps | +6.226 ps | run of commit 17a3d49; the grade's top misses (below) |
 
 Own checks on the signed-off outputs (`make own-checks` with the signed-off
 folders), both revisions: scan shift through all 48 chains, the chain
@@ -132,12 +132,15 @@ nearer the slices' pin edges) was not tried. The ECO slice's setup
 ### 1.5 GHz grade
 
 The grade is open: its top, laid out again on the slice's derated views and
-brought to the match FIFO mend by the same functional ECO, misses setup by
-39.5 ps at SS on the flow's extraction (`rec_ready` into the record FIFOs),
-and paths through the slices' pins read -22.2 ps after its last repair
-(`signoff/pending`). Its top was not signed off again; its slice, whose
-layout is release 1.1's, passed again (`lrm_slice_1500` above). The figures
-below are those of release 1.1's grade, which carries both faults.
+brought to the match FIFO mend by the same functional ECO, misses setup at
+SS by 22.1 ps in sign-off's slack check, on `rec_ready` into the record
+FIFOs' pointers and head registers (186 endpoints), and by 17.8 ps on the
+flow's extraction (`signoff/pending`). Sign-off's electrical and clocks
+checks pass on it, and hold reads +6.2 ps (run of commit 17a3d49 with
+`--only slack,clocks,electrical`; runs/grade_1500_record_stream.rst). Its
+slice, whose layout is release 1.1's, passed again (`lrm_slice_1500`
+above). The figures below are those of release 1.1's grade, which carries
+both faults.
 
 Figures from the release run of release 1.1: `make release` on a fresh clone
 of commit 57cefcf with an empty HOME (runs/release_1_1_signoff.rst), with the
@@ -249,8 +252,12 @@ release bars for `lrm_slice`, `lrm_slice-eco`, `lrm_top` and `lrm_top-eco`;
 every own check on both revisions; and both revisions' hand-off views.
 
 Open:
-- The 1.5 GHz grade with both mends misses setup (39.5 ps on the flow's
-  extraction), listed in `signoff/pending`; it is not signed off.
+- The 1.5 GHz grade with both mends misses setup (22.1 ps in sign-off's
+  slack check, 17.8 ps on the flow's extraction), listed in
+  `signoff/pending`; it is not signed off. What remains is `rec_ready`
+  into the candidate FIFO's pointer and into head and output registers
+  near the pin, which synthesis's inverter tree reaches through the middle
+  of the column (runs/grade_1500_record_stream.rst).
 - Since the grade's row stands in `signoff/pending`, `make release` fails at
   the grade's sign-off; the mended design is not released.
 - The bench's `match_fifo` run stands outside sign-off's bench check, which
