@@ -120,7 +120,11 @@ buffer whose port registers end past that is taken out again: of 34
 buffers, 13 went. A first version kept every buffer and gained 3 ps, but
 put a port register 40.8 ps after the mean.
 
-A second region for the head registers, beside the first, failed
+A second pass that put the 13 buffers taken out back as BUFx16f, which is
+faster, kept 9 of them: total negative slack went from -1,351 ps to
+-478 ps, but the worst setup from -17.8 ps to -19.7 ps on the flow, and
+sign-off's extraction read -20.3 ps either way, so it was not kept. A
+second region for the head registers, beside the first, failed
 legalization. Tried and dropped on routed databases, of the build of
 2026-12-24 (its functional ECO at -50.7 ps on the flow's plain extraction)
 or of the runs above: clocking every register of the record unit later as
