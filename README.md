@@ -312,7 +312,10 @@ of 28 steps in about 78 min, and the landing of commit 116bf35 passed in
 3,728 s. A dry run of `.ci/run` on a clean clone of commit 1d347b4 (with the
 slices' clock trim) with an empty HOME passed 28 of 28 steps in 67 min 10 s
 on 2026-12-25, beside the sign-off run of `lrm_slice_1500`; its top's final
-DEF had the signed-off checksum `f5e833690df9`.
+DEF had the signed-off checksum `f5e833690df9`. A dry run on a clean clone
+of commit ee809a3 (with the grade's new placement region, select trial and
+late-register stage) with an empty HOME passed 28 of 28 steps in 66 min
+40 s, beside the grade's runs, and its top's final DEF kept that checksum.
 
 Known limits of the checks: the verify cache, the delay line and the index
 SRAMs have typical timing views only, so every path through them is an
