@@ -6,46 +6,6 @@ source $::env(PNR_HOOKS)
 read_constraints constraints/lrm_top_func.sdc
 source [file join [file dirname [info script]] wires.tcl]
 
-# Record control registers near rec_ready
-# In the 1.5 GHz grade rec_ready picks the next value of every record
-# register. The FIFOs' pointers, counts and flags and the output valid,
-# placed freely, were drawn towards the candidate stage and stood 250 to
-# 310 um north of the rec_ready pin, which reached them through nine
-# repeaters up the middle column. The grade holds these registers in the
-# middle column between the verify cache's SRAM columns, within 40 um of the
-# cache's lower edge.
-if {$grade_sdc ne ""} {
-    set block [ord::get_db_block]
-    set middle [expr {[ord::dbu_to_microns [[$block getDieArea] xMax]] / 2}]
-    set west 0
-    set east Inf
-    set floor Inf
-    foreach inst [$block getInsts] {
-        if {![string match gen_cache* [$inst getName]] || ![[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        set floor [expr {min($floor, [ord::dbu_to_microns [$box yMin]])}]
-        if {[ord::dbu_to_microns [$box xMax]] < $middle} {
-            set west [expr {max($west, [ord::dbu_to_microns [$box xMax]])}]
-        } else {
-            set east [expr {min($east, [ord::dbu_to_microns [$box xMin]])}]
-        }
-    }
-    set bottom [expr {floor($floor)}]
-    set region [odb::dbRegion_create $block record_control]
-    odb::dbBox_create $region [ord::microns_to_dbu [expr {ceil($west)}]] [ord::microns_to_dbu [expr {$bottom - 40}]] \
-        [ord::microns_to_dbu [expr {floor($east)}]] [ord::microns_to_dbu [expr {$bottom + 40}]]
-    set held 0
-    foreach inst [$block getInsts] {
-        if {![string match *DF* [[$inst getMaster] getName]]} continue
-        set name [$inst getName]
-        if {[regexp {^u_record\.(u_(candidate|match)_fifo\.(tail|second|count|several|head_valid)|rec_valid)} $name]} {
-            $region addInst $inst
-            incr held
-        }
-    }
-    puts "record control registers in the middle column: $held"
-}
-
 # Global placement
 # The spine has far more room than the top's cells need, so the target
 # density only bounds local crowding. At 0.6 the logic packed into the west

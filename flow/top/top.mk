@@ -142,13 +142,44 @@ $(TOP_BUILD)/8_antenna.odb: $(TOP_BUILD)/7_global_route.odb flow/top/antenna.tcl
 $(TOP_BUILD)/9_route.odb: $(TOP_BUILD)/8_antenna.odb flow/top/detail_route.tcl $(TOP_CORNER_VIEWS) $(TOP_SDC)
 	$(TOP_ENV) $(call pnr_run,flow/top/detail_route.tcl) > $(TOP_BUILD)/9_route.log 2>&1
 
-# A grade's routed top is repaired once more at the slices' inputs
-# (flow/top/slice_input_eco.tcl)
+# A grade's top layout
+# A grade keeps the top layout that it was released with. Its routed top,
+# after the slices' input repair and before fill, is rebuilt by the
+# project's flow at the commit that released it, from that commit's RTL and
+# scripts, slice and top, in a folder of its own (BUILD/top_layout/tree), and
+# the functional ECO and the stages after it take that database. The file
+# grades/GRADE/top_layout.txt names the commit and the checksum of the
+# released final DEF (the first 12 hex digits of its SHA-256), which the
+# rebuilt layout must keep; the rebuilt slice must also match this build's
+# slice DEF. The commit is read from the repository's history.
 ifneq ($(GRADE),)
-TOP_PRE_ECO_DB := $(TOP_BUILD)/9_eco.odb
+TOP_LAYOUT := $(BUILD)/top_layout
+TOP_LAYOUT_TREE := $(TOP_LAYOUT)/tree
+TOP_LAYOUT_PIN := grades/$(GRADE)/top_layout.txt
+TOP_LAYOUT_COMMIT = $(shell awk '$$1 == "commit" {print $$2}' $(TOP_LAYOUT_PIN))
+TOP_LAYOUT_DEF = $(shell awk '$$1 == "final_def" {print $$2}' $(TOP_LAYOUT_PIN))
+TOP_PRE_ECO_DB := $(TOP_LAYOUT)/9_eco.odb
 
-$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/9_route.odb flow/top/slice_input_eco.tcl $(TOP_CORNER_VIEWS) $(TOP_SDC)
-	$(TOP_ENV) $(call pnr_run,flow/top/slice_input_eco.tcl) > $(TOP_BUILD)/9_eco.log 2>&1
+$(TOP_PRE_ECO_DB): $(TOP_LAYOUT_PIN) $(BUILD)/slice/final/lrm_slice.def
+	@set -o pipefail; commit=$(TOP_LAYOUT_COMMIT); \
+	test -n "$$commit" -a -n "$(TOP_LAYOUT_DEF)" || { echo "top layout: no commit or final_def in $(TOP_LAYOUT_PIN)"; exit 1; }; \
+	if [ "$$(cat $(TOP_LAYOUT)/commit 2>/dev/null)" != "$$commit" ]; then \
+	    rm -rf $(TOP_LAYOUT) && mkdir -p $(TOP_LAYOUT_TREE) && \
+	    git archive $$commit | tar -x -C $(TOP_LAYOUT_TREE) && echo $$commit > $(TOP_LAYOUT)/commit \
+	    || { echo "top layout: commit $$commit not found in this repository"; rm -rf $(TOP_LAYOUT); exit 1; }; \
+	fi; \
+	echo "top layout: the grade's slice and top at commit $$commit in $(TOP_LAYOUT_TREE)"
+	cd $(TOP_LAYOUT_TREE) && env -u SLICE_BUILD_DIR -u GRADE -u SYNTH_THREADS $(MAKE) GRADE=$(GRADE) slice-gds slice-views \
+	    > ../make_slice.log 2>&1 || { tail -n 5 $(TOP_LAYOUT)/make_slice.log; exit 1; }
+	cd $(TOP_LAYOUT_TREE) && env -u SLICE_BUILD_DIR -u GRADE -u SYNTH_THREADS $(MAKE) GRADE=$(GRADE) top-route \
+	    > ../make_top.log 2>&1 || { tail -n 5 $(TOP_LAYOUT)/make_top.log; exit 1; }
+	@slice=$$(sha256sum < $(TOP_LAYOUT_TREE)/$(BUILD)/slice/final/lrm_slice.def | cut -c1-12); \
+	here=$$(sha256sum < $(SLICE)/final/lrm_slice.def | cut -c1-12); \
+	top=$$(sha256sum < $(TOP_LAYOUT_TREE)/$(BUILD)/top/final/lrm_top.def | cut -c1-12); \
+	echo "top layout: slice DEF $$slice (this build $$here), top DEF $$top (released $(TOP_LAYOUT_DEF))"; \
+	test "$$slice" = "$$here" || { echo "top layout: the rebuilt slice differs from this build's"; exit 1; }; \
+	test "$$top" = "$(TOP_LAYOUT_DEF)" || { echo "top layout: the rebuilt top differs from the released one"; exit 1; }
+	cmp -s $(TOP_LAYOUT_TREE)/$(BUILD)/top/9_eco.odb $@ || cp $(TOP_LAYOUT_TREE)/$(BUILD)/top/9_eco.odb $@
 else
 TOP_PRE_ECO_DB := $(TOP_BUILD)/9_route.odb
 endif
