@@ -867,12 +867,13 @@ The 1.5 GHz grade
 -----------------
 
 The 1.5 GHz grade of the base revision is a drop-in for the same place in
-the chip's floorplan, released as 1.1. Its figures here come from its
-sign-off under the release bars on a fresh clone of commit ff00105, recorded
-as *1.5 GHz grade under the release bars, from a fresh clone*. The release
-run of release 1.1, ``make release`` on a fresh clone of commit 57cefcf,
-recorded as *Release 1.1 under the release bars*, rebuilt the same layouts
-(equal DEF checksums) and gave the same sign-off figures.
+the chip's floorplan, first released as 1.1. Its top keeps release 1.1's
+layout, into which the functional ECO brings the verify engine's bound on
+the match FIFO, and its slice keeps release 1.1's layout with its views
+written again with the derates. Its figures here come from its sign-off
+under the release bars on commit 9cf3fd7 and from ``make handoff
+REVISION=grade_1500`` on that build and those runs, recorded as *1.5 GHz
+grade: release 1.1's top with the mends*.
 
 * Pins and supply straps are the same. Sign-off's ``frozen`` check compared
   each grade level's final layout with release 1.0's and passed: ports, pin
@@ -883,69 +884,40 @@ recorded as *Release 1.1 under the release bars*, rebuilt the same layouts
 * ``clk`` runs at 666 ps in ``func``. ``reg_clk``, the shift mode and every
   port budget in ps are as in release 1.0.
 * Power on the workload at the grade's period, as sign-off gives it, is
-  764.8 mW in the top's run (``lrm_top_1500``), against 710.5 mW in
-  release 1.0's (``lrm_top``), and 160.4 mW in the slice's own run, against
-  149.0 mW.
-* The top's static drop is 1.621% on ``VDD`` (at ``u_slice_3``) and 1.460% on
-  ``VSS`` (at the west delay-line half), against 1.913% and 1.850%, and a
-  slice's own drop is 0.860%, against 0.478%, each at the grade's SRAM
-  powers.
-* Clock arrival, flat across both levels at SS on sign-off's parasitics: the
-  top's registers at a mean of 583.2 ps and the slices' at 599.8 to 611.7 ps,
-  against 618.9 and 631.0 to 633.6 ps in release 1.0.
-* The grade's views come from ``make handoff REVISION=grade_1500`` on that
-  clone's build and sign-off runs, into ``build/handoff/grade_1500`` (15 min
-  40 s); every SDC check of both levels, both modes and both corners passed.
-  From their reports: the block's drop, the top's at a slice plus the
-  slice's own, is 2.48% on ``VDD`` and 2.21% on ``VSS``, which leaves the
-  chip 0.52% and 0.79% of the specification's 3% (0.76% and 1.00% with
-  release 1.0), so the chip's own drop up to the M9 straps must stay lower
-  than for release 1.0 (``ir_share.txt``). The clock's insertion delay at
-  SS, minimum, mean and maximum, is 500.9, 583.2 and 627.3 ps to the top's
-  registers and 529.7, 606.2 and 629.8 ps to the slices' (543.7, 618.9,
-  638.9 and 582.4, 632.3, 646.9 ps in release 1.0), and at FF 286.8, 337.4,
-  366.9 ps and 318.4, 361.8, 379.6 ps (``clocks_lrm_top_SS.txt`` and
-  ``_FF.txt``). The Liberty views are written at the grade's period and
-  their arcs are in ``liberty_arcs_lrm_top_CORNER.txt``.
-* The Liberty views were compared arc by arc with release 1.0's base
-  revision by ``make handoff-compare`` (``flow/handoff/liberty_compare.py``),
-  which writes ``liberty_compare_lrm_LEVEL_CORNER.txt`` into the grade's
-  reports. Both revisions' views came from ``make handoff`` on the build and
-  sign-off runs of the release run of release 1.1 (run record *Release 1.1
-  under the release bars*); the grade's Liberty files there are byte for
-  byte those of the clone of ff00105 above. At every corner the two views
+  764.8 mW in the top's run (``lrm_top_1500``), against 710.8 mW for the
+  base revision (``lrm_top``), and 160.4 mW in the slice's own run.
+* The top's static drop is 1.621% on ``VDD`` and 1.460% on ``VSS``, and a
+  slice's own drop is 0.860%, each at the grade's SRAM powers. The block's
+  drop, the top's at a slice plus the slice's own, is 2.48% on ``VDD`` and
+  2.21% on ``VSS``, which leaves the chip 0.52% and 0.79% of the
+  specification's 3% (0.76% and 1.00% for the base revision), so the
+  chip's own drop up to the M9 straps must stay lower than for the base
+  revision (``ir_share.txt``).
+* The clock's insertion delay at SS, minimum, mean and maximum, is 500.9,
+  583.3 and 627.3 ps to the top's registers and 529.7, 604.5 and 629.8 ps
+  to the slices' (540.8, 620.3, 662.1 and 565.8, 624.9, 645.5 ps for the
+  base revision), and at FF 286.8, 337.4, 366.9 ps and 318.4, 361.3,
+  377.9 ps (``clocks_lrm_top_SS.txt`` and ``_FF.txt``).
+* The views are written as the base revision's are: at the grade's period,
+  on sign-off's SPEF, with the SDC's derates, so that their setup and hold
+  arcs carry the level's own 5% of on-chip variation. ``make
+  handoff-compare`` set them beside the base revision's views arc by arc
+  (``liberty_compare_lrm_LEVEL_CORNER.txt``): at every corner the two views
   of a level have the same pins with the same directions (445 at the top,
-  1,153 at the slice) and the same arcs, by pin, related pin and timing type
-  (677 and 2,053); no arc was added or removed. The figures that follow are
-  the top's at SS, each an arc's largest and least entry over its delay or
-  constraint tables, release 1.0 first:
-
-  - ``clk``: minimum period 657.2 and 616.0 ps; the clock tree path, least
-    entries, 516.7 to 632.2 ps and 475.7 to 618.8 ps.
-  - Stream inputs, setup: ``in_data`` at most -284.8 and -295.3 ps,
-    ``in_valid`` -273.4 and -257.3 ps, ``rec_ready`` -291.1 and -282.8 ps.
-    Hold at FF: ``in_data`` at most 287.3 and 292.4 ps, ``rec_ready`` 303.8
-    and 290.6 ps.
-  - Stream outputs, clock to output, largest and least: ``rec_data`` 1,183.6
-    and 712.5 ps against 1,129.9 and 656.7 ps, ``rec_valid`` 1,121.4 and
-    803.4 against 1,043.3 and 736.3, ``in_ready`` 1,170.5 and 853.5 against
-    1,111.7 and 737.9. They fall with the clock's insertion delay.
-  - Scan inputs against ``clk``: setup at most -92.6 and +149.7 ps, hold at
-    least +139.4 and -104.3 ps. The grade's last repair of the routed top
-    lengthened these inputs for their shift hold (run record "1.5 GHz grade:
-    flat timing closed by a last repair of the routed top"); the shift clock
-    runs at 100 MHz.
-  - Register port against ``reg_clk``: setup up to 34.6 ps larger
-    (``reg_wdata`` at most 120.1 and 154.7 ps), and ``reg_clk``'s minimum
-    period 591.5 and 660.8 ps, against its 10 ns.
-  - Reset arcs: ``reg_rst_n`` to ``reg_ack`` at most 461.6 and 510.9 ps,
-    ``rst_n`` to ``in_ready`` 457.1 and 446.4 ps, ``rst_n`` to
-    ``rec_valid`` 420.0 and 382.1 ps.
-  - Pin capacitance changed on every port of the top, since the grade's
-    input buffers differ: most on ``test_mode`` (10.1 and 21.9 fF), ``clk``
-    (17.5 and 14.5 fF), ``scan_in`` (15.1 and 10.0 fF) and ``rec_data``
-    (3.6 and 6.2 fF). The chip's drivers of these pins must be timed with the
-    grade's figures.
+  1,153 at the slice) and the same arcs (677 and 2,053).
+* Seven of the eight SDC checks passed. The top's ``shift`` check at FF
+  failed: the delivered views read hold +4.399 ps where sign-off read
+  +9.041 ps, a gap of 4.642 ps against the check's 2 ps, on ``scan_in[25]``
+  into ``u_slice_3``. The hold is met in both. The gap comes from the
+  slice's views: sign-off's run of the top reads the views that the slice's
+  flow writes on the layout tool's extraction, and the delivered slice view
+  at FF, written on sign-off's SPEF of the slice, has hold arcs on
+  ``scan_in`` 3.9 ps longer at their largest entries and 6.5 ps at their
+  least (``flow/handoff/liberty_compare.py`` on the two files). Flat timing of both levels on
+  sign-off's parasitics reads +7.8 ps on the same input. Since that check
+  failed, make wrote no manifest for the grade's views. In ``func`` the
+  delivered views read setup +6.915 ps at SS (sign-off +5.509 ps) and hold
+  +10.008 ps at FF (the same).
 
 Typical-only SRAM views
 -----------------------

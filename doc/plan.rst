@@ -1672,14 +1672,14 @@ the top's grid under M9"):
        repair's 30 ps hold margin no longer pads the stream inputs' data
        pins. Leaves whose registers miss and whose outputs have room are
        clocked up to 25 ps later. A select left far from its register is set
-       beside it by a scripted ECO after the routed repair, which is kept
-       only where the worst setup slack gains. On the mended top the FIFOs'
-       pointers, counts and flags and the output valid are held in the
-       middle column within 40 um of the verify cache's lower edge, and
-       after the functional ECO the record registers that still miss get
-       leaf buffers of their own where their port registers stay within
-       28 ps after the mean arrival. The
-       mended top still misses on this class (run record "1.5 GHz grade:
+       beside it by a scripted ECO after the routed repair. The grade
+       keeps the top layout of its release, which these steps closed, and
+       the match FIFO mend enters it by the functional ECO; after that ECO
+       the record registers that still miss get leaf buffers of their own
+       where their port registers stay within 28 ps after the mean arrival
+       (run record "1.5 GHz grade: release 1.1's top with the mends"). Laid
+       out again from the frozen RTL on the slice's derated views, the
+       top had missed on this class by 22.1 ps (run record "1.5 GHz grade:
        the record stream on the mended top").
    * - Boundary paths, beat, exchange and hits (G2)
      - The routed repair of the grade's top aims 10 ps past zero, since
@@ -1729,6 +1729,12 @@ rebuild with the same DEF checksums. The grade's RTL change keeps the
 function, the cycle latency and the pipeline of this plan. It is the patch in
 ``grades/1500``, applied to a copy of the RTL as the ECO's patch is, and
 sign-off's equivalence proves the grade's netlists against that copy.
+
+The grade's top keeps the layout that it was released with. Make
+rebuilds that layout from the commit named in ``grades/1500/top_layout.txt``,
+with that commit's RTL and scripts, and the current flow takes its routed
+top from the functional ECO on, so later changes of the top's function enter
+the grade as they enter release 1.0's top.
 
 The grade's levels are ``lrm_slice_1500`` and ``lrm_top_1500``. Their
 configurations include the locked limits of the same names, with the modes

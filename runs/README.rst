@@ -381,6 +381,17 @@ area is standard cells without taps, in um2; utilization is the flow's.
      - 0 (router's check)
      - 47,501
      -
+   * - `grade_1500_released_layout`_
+     - grade slice, grade top
+     - 9cf3fd7
+     - sign-off under the release bars, PASS
+     - +5.777, +5.509
+     - 0
+     - +16.186, +9.041
+     - 0
+     - 0
+     - 44,967 (top)
+     - 55.86% (slice)
 
 .. _slice_first_synthesis: slice_first_synthesis.rst
 .. _top_second_route: top_second_route.rst
@@ -409,3 +420,4 @@ area is standard cells without taps, in um2; utilization is the flow's.
 .. _match_fifo_and_derated_views: match_fifo_and_derated_views.rst
 .. _slice_clock_trim: slice_clock_trim.rst
 .. _grade_1500_record_stream: grade_1500_record_stream.rst
+.. _grade_1500_released_layout: grade_1500_released_layout.rst

@@ -45,15 +45,19 @@ Two faults of releases 1.0 and 1.1 have been mended since: the verify
 engine stopped comparing with seven of the match FIFO's eight records
 stored, and the Liberty views (the slice's for the top, and the delivered
 ones of both levels) left the level's own 5% of on-chip variation out of
-their setup and hold arcs (runs/match_fifo_and_derated_views.rst). The top
-was laid out again with both mends; the slice's layouts are those of the
-releases, with their views written again.
+their setup and hold arcs (runs/match_fifo_and_derated_views.rst). Release
+1.0's top was laid out again with both mends. The 1.5 GHz grade keeps
+release 1.1's top layout, into which the functional ECO brings the match
+FIFO mend (runs/grade_1500_released_layout.rst). The slices' layouts are
+those of the releases, with their views written again.
 
 Sign-off of the mended design, one configuration at a time under
-`signoff run --release`, on this machine. The tops' runs are of commit
-e5b374f. The slices' runs are of commit a43c702; the slices' flows and
-layouts have not changed since (later commits changed the top's flow and
-documents), and the tops' runs read the same slice DEFs and views:
+`signoff run --release`, on this machine. The runs of release 1.0's tops
+are of commit e5b374f, those of its slices of commit a43c702; the slices'
+flows and layouts have not changed since (later commits changed the top's
+flow and documents), and the tops' runs read the same slice DEFs and views.
+The grade's two runs are of commit 9cf3fd7 (`make signoff-grade
+SIGNOFF_BARS=--release`):
 
 | Configuration | Verdict | Setup at SS | Hold at FF | Other figures |
 |---|---|---|---|---|
@@ -61,8 +65,8 @@ documents), and the tops' runs read the same slice DEFs and views:
 | `lrm_slice-eco` | SIGNOFF PASS, 30 checks passed | +13.773 ps | +15.945 ps | 184 ECO cells; DEF `d15d366f9a89` as released |
 | `lrm_top` | SIGNOFF PASS, 30 checks passed | +5.892 ps (`rec_ready` into `u_record.u_match_fifo.head_data[6]`); `u_slice_3`'s outputs +17.9 ps, inputs +7.5 ps | +6.736 ps | DEF `f5e833690df9`; drop 1.913%, port skew 20.7 ps, power 710.8 mW |
 | `lrm_top-eco` | SIGNOFF PASS, 31 checks passed | +5.892 ps (the same path); `u_slice_3`'s outputs +14.5 ps, inputs +17.1 ps | +6.736 ps | the same top layout with the ECO slices; power 711.2 mW |
-| `lrm_slice_1500` | SIGNOFF PASS, 30 checks passed | +5.777 ps | +16.186 ps | run of commit 1d347b4; DEF `8e55e7efa424` as released in 1.1 |
-| `lrm_top_1500` | slack, clocks and electrical only: slack fails | -22.122 ps | +6.226 ps | run of commit 17a3d49; the grade's top misses (below) |
+| `lrm_slice_1500` | SIGNOFF PASS, 30 checks passed | +5.777 ps | +16.186 ps | DEF `8e55e7efa424` as released in 1.1 |
+| `lrm_top_1500` | SIGNOFF PASS, 31 checks passed | +5.509 ps (`u_exchange.all_location[5]` into `u_slice_2`) | +9.041 ps | DEF `66f8d8cfc947`: release 1.1's layout with the functional ECO; drop 1.621%, port skew 29.1 ps, power 764.8 mW |
 
 Own checks on the signed-off outputs (`make own-checks` with the signed-off
 folders), both revisions: scan shift through all 48 chains, the chain
@@ -131,47 +135,45 @@ nearer the slices' pin edges) was not tried. The ECO slice's setup
 
 ### 1.5 GHz grade
 
-The grade is open: its top, laid out again on the slice's derated views and
-brought to the match FIFO mend by the same functional ECO, misses setup at
-SS by 22.1 ps in sign-off's slack check, on `rec_ready` into the record
-FIFOs' pointers and head registers (186 endpoints), and by 17.8 ps on the
-flow's extraction (`signoff/pending`). Sign-off's electrical and clocks
-checks pass on it, and hold reads +6.2 ps (run of commit 17a3d49 with
-`--only slack,clocks,electrical`; runs/grade_1500_record_stream.rst). Its
-slice, whose layout is release 1.1's, passed again (`lrm_slice_1500`
-above). The figures below are those of release 1.1's grade, which carries
-both faults.
+The grade is signed off with both mends. Its top keeps release 1.1's
+layout: make rebuilds release 1.1's slice and top from commit 57cefcf,
+whose final DEF must keep its released checksum `9c2acf63aa94`, and the
+current flow takes that routed top through the functional ECO (2 cells
+added, 1 load moved, 2 cells removed), the late registers' leaf buffers and
+the slices' clock trim (`flow/top/top.mk`, "A grade's top layout";
+`grades/1500/top_layout.txt`). Its slice's layout is release 1.1's.
 
-Figures from the release run of release 1.1: `make release` on a fresh clone
-of commit 57cefcf with an empty HOME (runs/release_1_1_signoff.rst), with the
-own checks on the same outputs. They equal those of the grade's earlier
-sign-off under the release bars on a fresh clone of commit ff00105
-(runs/grade_1500_release_bars.rst), whose layouts have the same DEF
-checksums.
+Figures of `make signoff-grade SIGNOFF_BARS=--release` on commit 9cf3fd7,
+with the own checks on the same outputs
+(runs/grade_1500_released_layout.rst):
 
 | Target | Grade's limit | Slice | Top |
 |---|---|---|---|
-| Core clock at SS | 666 ps | setup +5.8 ps | +7.7 ps; flat across both levels +0.9 ps |
-| Hold at FF | met | +16.2 ps | +10.0 ps; flat +10.0 ps, flat in shift mode +7.1 ps |
-| SLVT share | at most 28% | 6.43% | 25.73% (block 9.96%) |
+| Core clock at SS | 666 ps | setup +5.8 ps | +5.5 ps, through the slice's derated views; flat across both levels +1.4 ps |
+| Hold at FF | met | +16.2 ps | +9.0 ps; flat +10.0 ps, flat in shift mode +7.8 ps |
+| SLVT share | at most 28% | 6.43% | 25.76% (block 9.97%) |
 | Slice utilization, channels | 56%, 12 um | 55.86% | 11.952 um |
 | Static IR drop | 1% slice, 2% top | 0.860% | VDD 1.621%, VSS 1.460% |
 | Port skew at the top | 33.3 ps | | 29.1 ps |
-| Clock arrival across the levels | own check, 30 ps | | 28.5 ps (`u_slice_3` after the top's mean) |
+| Clock arrival across the levels | own check, 30 ps | | 28.4 ps (`u_slice_3` after the top's mean) |
 | Probes per cycle, latency | 99% of 16, 12 cycles | | 15.98 (99.9%), 12 |
 | Outline, pins, pin order, M9 | as released | frozen check passed | frozen check passed |
 | Power at TT on the workload | | 160.4 mW | 764.8 mW |
 | Sign-off under the release bars | SIGNOFF PASS | 30 passed | 31 passed |
 
-The top's flat timing failed on the grade's earlier layout (-12.9 ps of
-setup on the exchange into `u_slice_2`, -5.3 ps of shift hold on a scan input
-into `u_slice_1`). The slice's views leave its own on-chip variation out of
-their setup and hold arcs, and a functional false path had stood in the
-shift repair. A last repair of the routed top against views written with the
-slice's derates closed both (runs/grade_1500_flat_eco.rst). The flat setup
-of +0.9 ps is on a path of the top alone (`in_valid` into the
-ingress), whose own sign-off timing passes. It and the clock arrival offset
-(28.5 of 30 ps) are the grade's thinnest margins and were not worked on.
+The flat setup of +1.4 ps is on a path of the top alone (`in_valid` into
+the ingress), whose own sign-off timing passes. It and the clock arrival
+offset (28.4 of 30 ps) are the grade's thinnest margins and were not worked
+on.
+
+The grade's hand-off views are built (`make handoff REVISION=grade_1500`),
+with the derates in their setup and hold arcs, and seven of their eight SDC
+checks pass. The top's `shift` check at FF fails: the delivered views read
+hold +4.399 ps against sign-off's +9.041 ps, a gap of 4.642 ps where the
+check allows 2 ps, on `scan_in[25]` into `u_slice_3`; the hold is met in
+both, and flat timing reads +7.8 ps there. The gap is that of the slice's
+views, listed under Open. Since that check fails, make wrote no manifest
+for the grade's views.
 
 ## Release 1.0
 
@@ -222,10 +224,9 @@ handoff-compare`); the flows and the RTL are those of the release. Commit
 views from the release run's build and sign-off runs, with every SDC check
 passed. The integration notes give the grade's differences from release
 1.0, among them its Liberty views arc by arc against release 1.0's (the same
-pins and arcs at every corner). In the build on this machine, the views in `build/handoff/base` and `eco`
-now belong to the mended design's base and ECO revisions (Targets and
-results), those in `build/handoff/grade_1500` to release 1.1's 1.5 GHz
-grade of the base revision.
+pins and arcs at every corner). In the build on this machine, the views in
+`build/handoff/base`, `eco` and `grade_1500` now belong to the mended
+design (Targets and results).
 
 ## Status
 
@@ -246,20 +247,18 @@ the 1.5 GHz grade, released as 1.1 and signed off under the release bars
 with release 1.0 in the same run. Since then: the verify engine's bound
 on the match FIFO, mended in the RTL and brought into the routed top by the
 functional ECO, and the bench's `match_fifo` run; the views written with
-each level's derates; the top laid out again, with a last stage that trims
-the slices' clock feeds on sign-off's extraction; SIGNOFF PASS under the
-release bars for `lrm_slice`, `lrm_slice-eco`, `lrm_top` and `lrm_top-eco`;
-every own check on both revisions; and both revisions' hand-off views.
+each level's derates; release 1.0's top laid out again, with a last stage
+that trims the slices' clock feeds on sign-off's extraction; the grade's
+top kept as released in 1.1 and brought to the mend by the same functional
+ECO; SIGNOFF PASS under the release bars for all six configurations; every
+own check on both revisions and on the grade; and the hand-off views of
+both revisions and of the grade (one of the grade's SDC checks fails, see
+Open).
 
 Open:
-- The 1.5 GHz grade with both mends misses setup (22.1 ps in sign-off's
-  slack check, 17.8 ps on the flow's extraction), listed in
-  `signoff/pending`; it is not signed off. What remains is `rec_ready`
-  into the candidate FIFO's pointer and into head and output registers
-  near the pin, which synthesis's inverter tree reaches through the middle
-  of the column (runs/grade_1500_record_stream.rst).
-- Since the grade's row stands in `signoff/pending`, `make release` fails at
-  the grade's sign-off; the mended design is not released.
+- The mended design is not released: `make release`, all six
+  configurations under the release bars on a fresh clone, has not been run
+  on it. Each configuration passed on its own (Targets and results).
 - The bench's `match_fifo` run stands outside sign-off's bench check, which
   takes twelve runs at most: `make check-match-fifo` runs it on the base, ECO
   and grade RTL in CI, and the top configurations give it as an extra bench
@@ -272,22 +271,32 @@ Open:
   the layout tool's extraction, the delivered ones on sign-off's, which
   reads long wires slower (runs/slice_clock_trim.rst). With the delivered
   views the top's worst setup at SS reads +5.280 ps (base) and +5.007 ps
-  (ECO) against sign-off's +5.892 ps. Writing the views for the top from
-  the slice's sign-off extraction, and laying the top out against them,
-  was not done.
+  (ECO) against sign-off's +5.892 ps, and the grade's hold in `shift` at FF
+  +4.399 ps against +9.041 ps, which fails the grade's hand-off SDC check
+  (gap 4.642 ps, allowed 2 ps). Writing the views for the top from the
+  slice's sign-off extraction, and laying the top out against them, was
+  not done.
 - The grade's steps are not part of CI, except the proof that its record
   unit equals the released one; its builds and sign-offs would take CI well
   past 40 minutes. The grade builds as a setting (`make GRADE=1500`, into
   `build/grade_1500`) with its RTL change in `grades/1500` applied to a
   copy, `make signoff-grade` signs it off and `make release` runs the
-  released sign-off and then the grade's.
-- The grade's thinnest margins, flat setup of +0.9 ps (`in_valid` into the
-  ingress, a path of the top alone) and the clock arrival offset of 28.5 of
+  released sign-off and then the grade's. The grade's top layout is
+  rebuilt from commit 57cefcf in the repository's history, so a copy of
+  the tree without its history cannot build the grade's top.
+- The grade's thinnest margins, flat setup of +1.4 ps (`in_valid` into the
+  ingress, a path of the top alone) and the clock arrival offset of 28.4 of
   30 ps at `u_slice_3`, were not worked on.
-- The grade's repair behind the tree still reads the functional false path
-  through the slices' scan inputs in its shift session; the last repair of
-  the routed top repairs those inputs' hold instead
-  (runs/grade_1500_flat_eco.rst).
+- The grade's layout, as built at commit 57cefcf, kept the functional false
+  path through the slices' scan inputs in the shift session of its repair
+  behind the tree; the last repair of its routed top repairs those inputs'
+  hold instead (runs/grade_1500_flat_eco.rst).
+- Outside the build: `flow/slice/ocv_views.tcl` and
+  `flow/top/slice_input_eco.tcl` run in the grade's layout as they stand at
+  commit 57cefcf (in `build/grade_1500/top_layout`); the current
+  `flow/top/slice_input_eco.tcl`, and the grade's placement region for the
+  record control registers, ran in the grade's own top flow at commit
+  9eff9e8 (runs/grade_1500_record_stream.rst), which no layout uses now.
 
 CI: since commit 01b2f9c the benches run in a lane of their own beside the
 layout steps. A dry run of `.ci/run` on a clean clone of commit 53e54b4 with
@@ -348,8 +357,9 @@ extracted as sign-off extracts it, in sign-off's timer from LEF and DEF
 (`flow/top/signoff_extraction.tcl`), and `flow/top/slice_clocks.tcl` trims
 each slice's own clock feed on that extraction (runs/slice_clock_trim.rst). `make
 check-match-fifo` runs the bench's `match_fifo` run on the RTL of the base,
-ECO and grade. `flow/slice/ocv_views.tcl` is outside the build: it runs at
-commit 57cefcf, where the grade's last repair read its views. Other targets: `make slice-route`, `make slice-gds`,
+ECO and grade. For the 1.5 GHz grade, the routed top that the functional ECO
+takes is release 1.1's, rebuilt from the commit that
+`grades/1500/top_layout.txt` names. Other targets: `make slice-route`, `make slice-gds`,
 `make slice-views`, `make top-route`, `make top-gds`, `make eco` (the ECO
 slice, its report in `build/eco/slice/reports/eco_report.txt`, its views and
 the top's GDS with it), `make eco-equivalence`, `make slice-signoff`,
