@@ -93,6 +93,11 @@ slice's derated views), hold +9.041 ps at FF in ``shift``
 The slice's figures are those of release 1.1: setup +5.777 ps, hold
 +16.186 ps.
 
+A run with ``--record`` on commit b8956cd, of the same layout, renewed the
+grade top's row in ``runs/signoff.csv`` (setup 0.005509 ns, hold
+0.009041 ns, cell area 6,400.45 um2, 23,276 synthesized cells) and gave
+SIGNOFF PASS with 30 passed, its ``record`` check not compared.
+
 Every own check of the grade passed on the same outputs: utilization
 55.86%, channels 11.952 um, SLVT share 25.76% at the top, 6.43% in the
 slice and 9.97% over the block, scan shift through all 48 chains, the chain

@@ -88,17 +88,17 @@ lrm_top_1500,bench_lanes,16
 lrm_top_1500,bench_probes_per_cycle,15.9842
 lrm_top_1500,bench_workload_end_ns,3002.8
 lrm_top_1500,bench_workload_start_ns,339.5
-lrm_top_1500,cell_area_um2,6397.47
+lrm_top_1500,cell_area_um2,6400.45
 lrm_top_1500,core_area_um2,52444.2
 lrm_top_1500,die_area_um2,293046
 lrm_top_1500,excepted_endpoints,708
 lrm_top_1500,exceptions,14
-lrm_top_1500,hold_slack_ns,0.010011
+lrm_top_1500,hold_slack_ns,0.009041
 lrm_top_1500,max_delays_ns,31.998
 lrm_top_1500,period_ns,0.666
-lrm_top_1500,power_mw,764.791
+lrm_top_1500,power_mw,764.815
 lrm_top_1500,probe_rate,0.999012
-lrm_top_1500,setup_slack_ns,0.007668
-lrm_top_1500,synth_cells,23090
+lrm_top_1500,setup_slack_ns,0.005509
+lrm_top_1500,synth_cells,23276
 lrm_top_1500,timed_endpoints,41811
-lrm_top_1500,wire_length_um,1.23893e+06
+lrm_top_1500,wire_length_um,1.23915e+06

@@ -151,7 +151,9 @@ $(TOP_BUILD)/9_route.odb: $(TOP_BUILD)/8_antenna.odb flow/top/detail_route.tcl $
 # grades/GRADE/top_layout.txt names the commit and the checksum of the
 # released final DEF (the first 12 hex digits of its SHA-256), which the
 # rebuilt layout must keep; the rebuilt slice must also match this build's
-# slice DEF. The commit is read from the repository's history.
+# slice DEF. The commit is read from the repository's history. The stages
+# above, from synthesis of the layout's netlist to the routed top, build no
+# part of a grade's layout.
 ifneq ($(GRADE),)
 TOP_LAYOUT := $(BUILD)/top_layout
 TOP_LAYOUT_TREE := $(TOP_LAYOUT)/tree
