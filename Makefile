@@ -132,6 +132,24 @@ $(SLICE_STAMPS)/views_%: $(SLICE_STAMPS)/fill flow/slice/views.tcl $(SLICE_SETUP
 
 slice-views: $(addprefix $(SLICE_STAMPS)/views_,$(SLICE_CORNERS))
 
+# Slice views for the top's sign-off, one session a corner, on the parasitics
+# of the slice's whole sign-off run of the same layout, as the delivered views
+# are (flow/slice/signoff_views.tcl). flow/handoff/signoff_run.py refuses a
+# run that is partial or of another layout.
+SLICE_SIGNOFF_RUN := build/signoff/lrm_slice$(if $(GRADE),_$(GRADE))
+SLICE_SIGNOFF_VIEWS = $(addprefix $(1)/stamps/signoff_views_,$(SLICE_CORNERS))
+
+# $(call signoff_views_stage,SLICE_DIR,RUN,CORNER)
+define signoff_views_stage
+$(call stage,$(1)/stamps/signoff_views_$(3),$(1)/final/lrm_slice.odb $(2)/report.json $(2)/parasitics/$(3).spef flow/slice/signoff_views.tcl flow/handoff/signoff_run.py $(SLICE_SETUP),$(1)/signoff_views/lrm_slice_$(3).lib,mkdir -p $(1)/signoff_views && python3 flow/handoff/signoff_run.py $(2) $(1)/final/lrm_slice.def lrm_slice $(1)/signoff_views/run_$(3).txt > $(1)/logs/signoff_views_$(3).log 2>&1 && SLICE_BUILD_DIR=$(1) CORNER=$(3) SIGNOFF_SPEF=$(2)/parasitics/$(3).spef $(call pnr_run,flow/slice/signoff_views.tcl) >> $(1)/logs/signoff_views_$(3).log 2>&1)
+endef
+
+$(SLICE_STAMPS)/signoff_views_%: $(SLICE_STAMPS)/fill FORCE
+	$(call signoff_views_stage,$(SLICE),$(SLICE_SIGNOFF_RUN),$*)
+
+.PHONY: slice-signoff-views
+slice-signoff-views: $(call SLICE_SIGNOFF_VIEWS,$(SLICE))
+
 # Slice sign-off, every check in both modes and at every corner
 slice-signoff: slice-gds
 	$(call signoff_run,signoff/lrm_slice.toml,)
@@ -336,8 +354,10 @@ signoff:
 	$(MAKE) eco
 	@status=0; \
 	$(call signoff_run,signoff/lrm_slice.toml,$(SIGNOFF_BARS)) || status=1; \
+	$(MAKE) slice-signoff-views || status=1; \
 	$(call signoff_run,signoff/lrm_top.toml,$(SIGNOFF_BARS)) || status=1; \
 	$(call signoff_run,signoff/lrm_slice_eco.toml,$(SIGNOFF_BARS)) || status=1; \
+	$(MAKE) eco-signoff-views || status=1; \
 	$(call signoff_run,signoff/lrm_top_eco.toml,$(SIGNOFF_BARS)) || status=1; \
 	$(MAKE) own-checks $(SIGNED_OFF) || status=1; \
 	$(MAKE) own-checks $(SIGNED_OFF_ECO) || status=1; \
@@ -363,6 +383,7 @@ signoff-grade:
 	$(MAKE) GRADE=$(SIGNOFF_GRADE) top-gds
 	@mkdir -p $(dir $(GRADE_FAILED)) && rm -f $(GRADE_FAILED)
 	$(call signoff_run,signoff/lrm_slice_$(SIGNOFF_GRADE).toml,$(SIGNOFF_BARS)) || echo lrm_slice_$(SIGNOFF_GRADE) >> $(GRADE_FAILED)
+	$(MAKE) GRADE=$(SIGNOFF_GRADE) slice-signoff-views || echo lrm_slice_$(SIGNOFF_GRADE)_views >> $(GRADE_FAILED)
 	$(call signoff_run,signoff/lrm_top_$(SIGNOFF_GRADE).toml,$(SIGNOFF_BARS)) || echo lrm_top_$(SIGNOFF_GRADE) >> $(GRADE_FAILED)
 	@status=0; \
 	$(MAKE) GRADE=$(SIGNOFF_GRADE) own-checks $(SIGNED_OFF_GRADE) || status=1; \

@@ -24,9 +24,11 @@ synth = "build/top/function_synth/lrm_top.v"
 def = "build/top/final/lrm_top.def"
 gds = "build/top/final/lrm_top.gds"
 
-# The hardened slice, as its own flow writes it from the routed database
+# The hardened slice: its abstract as its own flow writes it from the routed
+# database, and its Liberty on the parasitics of its own whole sign-off run
+# (make slice-signoff-views), as the delivered views are
 [[macro]]
 name = "lrm_slice"
 lef = "build/slice/views/lrm_slice.lef"
-lib = { slow = "build/slice/views/lrm_slice_SS.lib", typical = "build/slice/views/lrm_slice_TT.lib", fast = "build/slice/views/lrm_slice_FF.lib" }
+lib = { slow = "build/slice/signoff_views/lrm_slice_SS.lib", typical = "build/slice/signoff_views/lrm_slice_TT.lib", fast = "build/slice/signoff_views/lrm_slice_FF.lib" }
 gds = "build/slice/final/lrm_slice.gds"

@@ -33,10 +33,12 @@ keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["M9"]
 reason = "the grade drops into the chip floorplan of release 1.0, whose supply grid joins the top's M9 straps, so it keeps the released top's ports, pin shapes, pin order, outline and M9"
 
-# The grade's hardened slice, as its own flow writes it, with its own whole run
+# The grade's hardened slice: its abstract as its own flow writes it, its
+# Liberty on the parasitics of its own whole sign-off run (make GRADE=1500
+# slice-signoff-views), and that run
 [[macro]]
 name = "lrm_slice"
 lef = "build/grade_1500/slice/views/lrm_slice.lef"
-lib = { slow = "build/grade_1500/slice/views/lrm_slice_SS.lib", typical = "build/grade_1500/slice/views/lrm_slice_TT.lib", fast = "build/grade_1500/slice/views/lrm_slice_FF.lib" }
+lib = { slow = "build/grade_1500/slice/signoff_views/lrm_slice_SS.lib", typical = "build/grade_1500/slice/signoff_views/lrm_slice_TT.lib", fast = "build/grade_1500/slice/signoff_views/lrm_slice_FF.lib" }
 gds = "build/grade_1500/slice/final/lrm_slice.gds"
 report = "build/signoff/lrm_slice_1500/report.json"

@@ -35,10 +35,12 @@ start = "build/top/final/lrm_top.v"
 keep = ["ports", "netlist", "clock_tree", "logic"]
 reason = "the top keeps its own layout for the ECO, and only the slice inside it changes"
 
-# The ECO slice, as the ECO stage writes it, with its own whole run
+# The ECO slice: its abstract as the ECO stage writes it, its Liberty on the
+# parasitics of its own whole sign-off run (make eco-signoff-views), and that
+# run
 [[macro]]
 name = "lrm_slice"
 lef = "build/eco/slice/views/lrm_slice.lef"
-lib = { slow = "build/eco/slice/views/lrm_slice_SS.lib", typical = "build/eco/slice/views/lrm_slice_TT.lib", fast = "build/eco/slice/views/lrm_slice_FF.lib" }
+lib = { slow = "build/eco/slice/signoff_views/lrm_slice_SS.lib", typical = "build/eco/slice/signoff_views/lrm_slice_TT.lib", fast = "build/eco/slice/signoff_views/lrm_slice_FF.lib" }
 gds = "build/eco/slice/final/lrm_slice.gds"
 report = "build/signoff/lrm_slice-eco/report.json"

@@ -70,6 +70,14 @@ $(ECO_STAMPS)/views_%: $(ECO_STAMPS)/fill flow/slice/views.tcl $(SLICE_SETUP)
 
 eco-views: $(addprefix $(ECO_STAMPS)/views_,$(SLICE_CORNERS))
 
+# The ECO slice's views for the top's sign-off, on its sign-off run's
+# parasitics, as the base slice's are
+$(ECO_STAMPS)/signoff_views_%: $(ECO_STAMPS)/fill FORCE
+	$(call signoff_views_stage,$(ECO_SLICE),build/signoff/lrm_slice-eco,$*)
+
+.PHONY: eco-signoff-views
+eco-signoff-views: $(call SLICE_SIGNOFF_VIEWS,$(ECO_SLICE))
+
 # The top keeps its own layout: its GDS is merged again with the ECO slice
 ECO_TOP := $(ECO)/top
 
