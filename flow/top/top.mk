@@ -162,7 +162,7 @@ TOP_LAYOUT_COMMIT = $(shell awk '$$1 == "commit" {print $$2}' $(TOP_LAYOUT_PIN))
 TOP_LAYOUT_DEF = $(shell awk '$$1 == "final_def" {print $$2}' $(TOP_LAYOUT_PIN))
 TOP_PRE_ECO_DB := $(TOP_LAYOUT)/9_eco.odb
 
-$(TOP_PRE_ECO_DB): $(TOP_LAYOUT_PIN) $(BUILD)/slice/final/lrm_slice.def
+$(TOP_PRE_ECO_DB): $(TOP_LAYOUT_PIN) $(SLICE_GDS_FINAL)
 	@set -o pipefail; commit=$(TOP_LAYOUT_COMMIT); \
 	test -n "$$commit" -a -n "$(TOP_LAYOUT_DEF)" || { echo "top layout: no commit or final_def in $(TOP_LAYOUT_PIN)"; exit 1; }; \
 	if [ "$$(cat $(TOP_LAYOUT)/commit 2>/dev/null)" != "$$commit" ]; then \
