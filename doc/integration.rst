@@ -794,21 +794,21 @@ same worst slack to the last digit, although it read the ECO slice's views.
 
 The views of the mended design (the verify engine's bound on the match
 FIFO mended, the views written with the derates, the top laid out again)
-were built in the same way from its sign-off runs on commit e5b374f (run
-record *Slices' clock trim on sign-off's extraction*), and all sixteen SDC
-checks passed. The slice's figures are those of the table above. The top's
-worst setup at SS in ``func`` reads +5.280 ps (base) and +5.007 ps (ECO)
-with the delivered views, against sign-off's +5.892 ps in both, and its
-worst setup from inputs reads +5.892 ps in all three. The gap stays within
-the check's 2 ps. It comes from the slice's views: sign-off's run of the top
-reads the views that the slice's flow writes on the layout tool's own
-extraction, and the delivered slice views are written on sign-off's SPEF of
-the slice. At SS the delivered slice view's clock tree arc is 8.25 ps
-longer than in the view that sign-off's run reads, its setup arcs are
-7.8 ps shorter and its clock-to-output arcs 3.8 ps longer on the mean, by
-up to 14.2 ps (``hit_location[28]``; ``flow/handoff/liberty_compare.py``
-on the two files). Hold at FF reads +6.736 ps in both modes and both revisions, and
-setup in ``shift`` +4,719.607 ps.
+were built in the same way from its sign-off runs, the tops' on commit
+703f378 (run record *The tops signed off on the slices' sign-off views*),
+and all sixteen SDC checks passed. The slice's figures are those of the
+table above. The tops' sign-off reads each slice's views written on the
+slice's own sign-off SPEF, as the delivered slice views are, so the
+delivered views give sign-off's figures: the top's worst setup at SS in
+``func`` +5.280 ps (base) and +5.007 ps (ECO), on ``u_slice_0`` into
+``u_regs.read_hold[16]``, hold at FF +6.736 ps in both modes and both
+revisions, and setup in ``shift`` +4,719.607 ps. The views that the top's
+flow read when the top was laid out are written on the layout tool's
+extraction, which reads long wires faster: at SS their clock tree arc is
+8.25 ps shorter than in the delivered slice view, their setup arcs 7.8 ps
+longer and their clock-to-output arcs 3.8 ps shorter on the mean, by up to
+14.2 ps (``hit_location[28]``; ``flow/handoff/liberty_compare.py`` on the
+two files).
 
 The delivered views of the base revision took 503 s of sessions and those of
 the ECO revision 457 s, one session at a time with four threads (sum of
@@ -871,9 +871,10 @@ the chip's floorplan, first released as 1.1. Its top keeps release 1.1's
 layout, into which the functional ECO brings the verify engine's bound on
 the match FIFO, and its slice keeps release 1.1's layout with its views
 written again with the derates. Its figures here come from its sign-off
-under the release bars on commit 9cf3fd7 and from ``make handoff
-REVISION=grade_1500`` on that build and those runs, recorded as *1.5 GHz
-grade: release 1.1's top with the mends*.
+under the release bars (the slice on commit 9cf3fd7, the top on commit
+703f378) and from ``make handoff REVISION=grade_1500`` on that build and
+those runs, recorded as *1.5 GHz grade: release 1.1's top with the mends*
+and *The tops signed off on the slices' sign-off views*.
 
 * Pins and supply straps are the same. Sign-off's ``frozen`` check compared
   each grade level's final layout with release 1.0's and passed: ports, pin
@@ -905,19 +906,12 @@ grade: release 1.1's top with the mends*.
   (``liberty_compare_lrm_LEVEL_CORNER.txt``): at every corner the two views
   of a level have the same pins with the same directions (445 at the top,
   1,153 at the slice) and the same arcs (677 and 2,053).
-* Seven of the eight SDC checks passed. The top's ``shift`` check at FF
-  failed: the delivered views read hold +4.399 ps where sign-off read
-  +9.041 ps, a gap of 4.642 ps against the check's 2 ps, on ``scan_in[25]``
-  into ``u_slice_3``. The hold is met in both. The gap comes from the
-  slice's views: sign-off's run of the top reads the views that the slice's
-  flow writes on the layout tool's extraction, and the delivered slice view
-  at FF, written on sign-off's SPEF of the slice, has hold arcs on
-  ``scan_in`` 3.9 ps longer at their largest entries and 6.5 ps at their
-  least (``flow/handoff/liberty_compare.py`` on the two files). Flat timing of both levels on
-  sign-off's parasitics reads +7.8 ps on the same input. Since that check
-  failed, make wrote no manifest for the grade's views. In ``func`` the
-  delivered views read setup +6.915 ps at SS (sign-off +5.509 ps) and hold
-  +10.008 ps at FF (the same).
+* All eight SDC checks passed. The top's sign-off reads the slice's views
+  written on the slice's sign-off parasitics, as the delivered ones are
+  (run record *The tops signed off on the slices' sign-off views*); in
+  ``func`` the delivered views read setup +6.915 ps at SS and hold
+  +10.008 ps at FF, both as sign-off, and in ``shift`` hold +4.399 ps at
+  FF against sign-off's +4.613 ps, on ``scan_in[25]`` into ``u_slice_3``.
 
 Typical-only SRAM views
 -----------------------

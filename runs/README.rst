@@ -392,6 +392,17 @@ area is standard cells without taps, in um2; utilization is the flow's.
      - 0
      - 44,967 (top)
      - 55.86% (slice)
+   * - `top_signoff_slice_views`_
+     - top, ECO top, grade top
+     - 703f378
+     - sign-off under the release bars, PASS
+     - +5.280, +5.007, +6.915
+     - 0
+     - +6.736, +6.736, +4.613
+     - 0
+     - 0
+     -
+     -
 
 .. _slice_first_synthesis: slice_first_synthesis.rst
 .. _top_second_route: top_second_route.rst
@@ -421,3 +432,4 @@ area is standard cells without taps, in um2; utilization is the flow's.
 .. _slice_clock_trim: slice_clock_trim.rst
 .. _grade_1500_record_stream: grade_1500_record_stream.rst
 .. _grade_1500_released_layout: grade_1500_released_layout.rst
+.. _top_signoff_slice_views: top_signoff_slice_views.rst

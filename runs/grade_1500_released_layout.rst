@@ -136,9 +136,10 @@ and 2,053 at the slice).
 What is left
 ------------
 
-The grade's hand-off SDC check of the top's ``shift`` hold at FF fails by
-the gap between the two extractions of the slice's views; writing the
-slice's views for the top from its sign-off extraction was not done.
+The tops' sign-off then read the slice views written on the slices' own
+sign-off parasitics, and the grade's top, signed off again on them, passed
+with all eight hand-off SDC checks (run record "The tops signed off on the
+slices' sign-off views").
 
 The grade's thinnest margins stay those of release 1.1: flat setup +1.4 ps
 on a path of the top alone and the clock arrival offset of 28.4 of 30 ps.

@@ -53,12 +53,12 @@ lrm_top,core_area_um2,52444.2
 lrm_top,die_area_um2,293046
 lrm_top,excepted_endpoints,678
 lrm_top,exceptions,13
-lrm_top,hold_slack_ns,0.007058
+lrm_top,hold_slack_ns,0.006736
 lrm_top,max_delays_ns,32.142
 lrm_top,period_ns,0.714
 lrm_top,power_mw,710.463
 lrm_top,probe_rate,0.999012
-lrm_top,setup_slack_ns,0.008203
+lrm_top,setup_slack_ns,0.00528
 lrm_top,synth_cells,22369
 lrm_top,timed_endpoints,41844
 lrm_top,wire_length_um,1.22311e+06
@@ -73,12 +73,12 @@ lrm_top-eco,core_area_um2,52444.2
 lrm_top-eco,die_area_um2,293046
 lrm_top-eco,excepted_endpoints,678
 lrm_top-eco,exceptions,13
-lrm_top-eco,hold_slack_ns,0.007058
+lrm_top-eco,hold_slack_ns,0.006736
 lrm_top-eco,max_delays_ns,32.142
 lrm_top-eco,period_ns,0.714
 lrm_top-eco,power_mw,710.792
 lrm_top-eco,probe_rate,0.999012
-lrm_top-eco,setup_slack_ns,0.008203
+lrm_top-eco,setup_slack_ns,0.005007
 lrm_top-eco,synth_cells,22369
 lrm_top-eco,timed_endpoints,41844
 lrm_top-eco,wire_length_um,1.22311e+06
@@ -93,12 +93,12 @@ lrm_top_1500,core_area_um2,52444.2
 lrm_top_1500,die_area_um2,293046
 lrm_top_1500,excepted_endpoints,708
 lrm_top_1500,exceptions,14
-lrm_top_1500,hold_slack_ns,0.009041
+lrm_top_1500,hold_slack_ns,0.004613
 lrm_top_1500,max_delays_ns,31.998
 lrm_top_1500,period_ns,0.666
 lrm_top_1500,power_mw,764.815
 lrm_top_1500,probe_rate,0.999012
-lrm_top_1500,setup_slack_ns,0.005509
+lrm_top_1500,setup_slack_ns,0.006915
 lrm_top_1500,synth_cells,23276
 lrm_top_1500,timed_endpoints,41811
 lrm_top_1500,wire_length_um,1.23915e+06

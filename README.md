@@ -52,21 +52,22 @@ FIFO mend (runs/grade_1500_released_layout.rst). The slices' layouts are
 those of the releases, with their views written again.
 
 Sign-off of the mended design, one configuration at a time under
-`signoff run --release`, on this machine. The runs of release 1.0's tops
-are of commit e5b374f, those of its slices of commit a43c702; the slices'
-flows and layouts have not changed since (later commits changed the top's
-flow and documents), and the tops' runs read the same slice DEFs and views.
-The grade's two runs are of commit 9cf3fd7 (`make signoff-grade
-SIGNOFF_BARS=--release`):
+`signoff run --release`, on this machine. The three tops' runs are of
+commit 703f378, which has them read each slice's views written on the
+slice's own sign-off parasitics, as the delivered views are
+(runs/top_signoff_slice_views.rst). The runs of release 1.0's slices are of
+commit a43c702 and the grade slice's of commit 9cf3fd7; the slices'
+layouts have not changed since, and the slices rebuilt on this machine
+kept their DEF checksums:
 
 | Configuration | Verdict | Setup at SS | Hold at FF | Other figures |
 |---|---|---|---|---|
 | `lrm_slice` | SIGNOFF PASS, 29 checks passed | +4.994 ps | +15.947 ps | figures and DEF checksum `6472ef266b20` as released |
 | `lrm_slice-eco` | SIGNOFF PASS, 30 checks passed | +13.773 ps | +15.945 ps | 184 ECO cells; DEF `d15d366f9a89` as released |
-| `lrm_top` | SIGNOFF PASS, 30 checks passed | +5.892 ps (`rec_ready` into `u_record.u_match_fifo.head_data[6]`); `u_slice_3`'s outputs +17.9 ps, inputs +7.5 ps | +6.736 ps | DEF `f5e833690df9`; drop 1.913%, port skew 20.7 ps, power 710.8 mW |
-| `lrm_top-eco` | SIGNOFF PASS, 31 checks passed | +5.892 ps (the same path); `u_slice_3`'s outputs +14.5 ps, inputs +17.1 ps | +6.736 ps | the same top layout with the ECO slices; power 711.2 mW |
+| `lrm_top` | SIGNOFF PASS, 30 checks passed | +5.280 ps (`u_slice_0` into `u_regs.read_hold[16]`) | +6.736 ps | DEF `f5e833690df9`; drop 1.913%, port skew 20.7 ps, power 710.8 mW |
+| `lrm_top-eco` | SIGNOFF PASS, 31 checks passed | +5.007 ps (the same path) | +6.736 ps | the same top layout with the ECO slices; power 711.1 mW |
 | `lrm_slice_1500` | SIGNOFF PASS, 30 checks passed | +5.777 ps | +16.186 ps | DEF `8e55e7efa424` as released in 1.1 |
-| `lrm_top_1500` | SIGNOFF PASS, 31 checks passed | +5.509 ps (`u_exchange.all_location[5]` into `u_slice_2`) | +9.041 ps | DEF `66f8d8cfc947`: release 1.1's layout with the functional ECO; drop 1.621%, port skew 29.1 ps, power 764.8 mW |
+| `lrm_top_1500` | SIGNOFF PASS, 31 checks passed | +6.915 ps (`in_valid` into `u_ingress.newest_beat[15]`) | +4.613 ps | DEF `66f8d8cfc947`: release 1.1's layout with the functional ECO; drop 1.621%, port skew 29.1 ps, power 764.8 mW |
 
 Own checks on the signed-off outputs (`make own-checks` with the signed-off
 folders), both revisions: scan shift through all 48 chains, the chain
@@ -75,8 +76,8 @@ the SLVT share (top 24.86%, block 4.51%), flat timing at SS and FF in both
 modes and clock arrival across the levels all pass. Flat timing at SS in func mode reads +3.3 ps of setup in both (`rec_ready` into the match FIFO's head, a path of the top alone; slice to top +8.6 ps base and +6.5 ps ECO, top to slice +14.2 and +24.3 ps) and +6.8 ps of hold at FF; the largest clock arrival offset is 12.0 ps (ECO 12.2 ps) of 30, at `u_slice_2`.
 
 The hand-off views of the mended design are built (`make handoff
-REVISION=base` and `REVISION=eco`), with every SDC check of both levels,
-modes and corners passed: the delivered SDC's setup at SS and hold at FF agree with sign-off's within 0.885 ps (the top's func setup, 5.007 ps against 5.892 ps in the ECO revision; the check allows 2 ps). The block's drop, the top's at a slice plus the slice's own, is 2.24% on `VDD` and 2.00% on `VSS` (ECO 2.25% and 2.04%), which leaves the chip 0.76% and 1.00% (ECO 0.75% and 0.96%) of the specification's 3%.
+REVISION=base` and `REVISION=eco`, on the tops' runs of commit 703f378), with every SDC check of both levels,
+modes and corners passed: the delivered SDC's setup at SS and hold at FF equal sign-off's to 0.001 ps (the check allows 2 ps). The block's drop, the top's at a slice plus the slice's own, is 2.24% on `VDD` and 2.00% on `VSS` (ECO 2.25% and 2.04%), which leaves the chip 0.76% and 1.00% (ECO 0.75% and 0.96%) of the specification's 3%.
 
 The release tables below give the figures of the released layouts, whose top
 carries both faults.
@@ -145,12 +146,14 @@ the slices' clock trim (`flow/top/top.mk`, "A grade's top layout";
 
 Figures of `make signoff-grade SIGNOFF_BARS=--release` on commit 9cf3fd7,
 with the own checks on the same outputs
-(runs/grade_1500_released_layout.rst):
+(runs/grade_1500_released_layout.rst), and of the top's run under the
+release bars on commit 703f378, which reads the slice's views written on
+its sign-off parasitics (runs/top_signoff_slice_views.rst):
 
 | Target | Grade's limit | Slice | Top |
 |---|---|---|---|
-| Core clock at SS | 666 ps | setup +5.8 ps | +5.5 ps, through the slice's derated views; flat across both levels +1.4 ps |
-| Hold at FF | met | +16.2 ps | +9.0 ps; flat +10.0 ps, flat in shift mode +7.8 ps |
+| Core clock at SS | 666 ps | setup +5.8 ps | +6.9 ps, through the slice's derated views; flat across both levels +1.4 ps |
+| Hold at FF | met | +16.2 ps | +4.6 ps (`shift`, `scan_in[25]` into `u_slice_3`), +10.0 ps in `func`; flat +10.0 ps, flat in shift mode +7.8 ps |
 | SLVT share | at most 28% | 6.43% | 25.76% (block 9.97%) |
 | Slice utilization, channels | 56%, 12 um | 55.86% | 11.952 um |
 | Static IR drop | 1% slice, 2% top | 0.860% | VDD 1.621%, VSS 1.460% |
@@ -167,13 +170,10 @@ offset (28.4 of 30 ps) are the grade's thinnest margins and were not worked
 on.
 
 The grade's hand-off views are built (`make handoff REVISION=grade_1500`),
-with the derates in their setup and hold arcs, and seven of their eight SDC
-checks pass. The top's `shift` check at FF fails: the delivered views read
-hold +4.399 ps against sign-off's +9.041 ps, a gap of 4.642 ps where the
-check allows 2 ps, on `scan_in[25]` into `u_slice_3`; the hold is met in
-both, and flat timing reads +7.8 ps there. The gap is that of the slice's
-views, listed under Open. Since that check fails, make wrote no manifest
-for the grade's views.
+with the derates in their setup and hold arcs, and all eight of their SDC
+checks pass, the largest gaps 0.214 ps at the top (`shift` hold at FF,
++4.399 ps with the delivered views against sign-off's +4.613 ps) and
+0.490 ps at the slice (hold at FF).
 
 ## Release 1.0
 
@@ -267,15 +267,13 @@ Open:
   in their check arcs; those of the mended design do.
 - The slices' clock trim judges the top with the base slices' views only;
   the ECO revision's figures above come from its own sign-off run.
-- The slice's views that the top's flow and sign-off read are written on
-  the layout tool's extraction, the delivered ones on sign-off's, which
-  reads long wires slower (runs/slice_clock_trim.rst). With the delivered
-  views the top's worst setup at SS reads +5.280 ps (base) and +5.007 ps
-  (ECO) against sign-off's +5.892 ps, and the grade's hold in `shift` at FF
-  +4.399 ps against +9.041 ps, which fails the grade's hand-off SDC check
-  (gap 4.642 ps, allowed 2 ps). Writing the views for the top from the
-  slice's sign-off extraction, and laying the top out against them, was
-  not done.
+- The slice's views that the tops' flows read are written on the layout
+  tool's extraction; sign-off of the tops and the delivered views read
+  views written on the slice's sign-off extraction, which reads long wires
+  slower (runs/top_signoff_slice_views.rst). The tops were laid out and
+  closed against the former; writing the flows' views from a sign-off
+  style extraction of the slice before its sign-off, and laying the tops
+  out against them, was not done.
 - The grade's steps are not part of CI, except the proof that its record
   unit equals the released one; its builds and sign-offs would take CI well
   past 40 minutes. The grade builds as a setting (`make GRADE=1500`, into
@@ -347,8 +345,10 @@ layout steps in another, side by side (`scripts/ci_steps.txt`).
 `make signoff` rebuilds both levels and the ECO from a clean checkout to GDS,
 runs the sign-off command on the four
 configurations (`signoff/lrm_slice.toml`, `lrm_top.toml`, `lrm_slice_eco.toml`,
-`lrm_top_eco.toml`) and then the own checks on the signed-off outputs of
-each revision. The top's flow synthesizes its layout's netlist from the RTL
+`lrm_top_eco.toml`), writing each slice's views for its top's sign-off
+from the slice's own run (`make slice-signoff-views`, `make
+eco-signoff-views`) before the top's run, and then the own checks on the
+signed-off outputs of each revision. The top's flow synthesizes its layout's netlist from the RTL
 as frozen (`flow/top/frozen/` takes later changes back on a copy), routes
 it, and its functional ECO stage (`flow/top/functional_eco.tcl`, with the
 edit list of `flow/eco/patch.py` against the netlist of the RTL as it
