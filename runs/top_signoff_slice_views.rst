@@ -79,3 +79,10 @@ route, repair and fill run again, to the same DEF), ``make top-gds`` and
 had been written again, to the same DEF ``f5e833690df9``), then ``signoff
 run`` under ``--release`` for ``lrm_top_1500``, ``lrm_top`` and
 ``lrm_top_eco``, one at a time, and ``make handoff`` for each revision.
+
+``make signoff-grade SIGNOFF_BARS=--release`` on commit c3f4f71 then ran
+the grade's new sequence whole: SIGNOFF PASS for ``lrm_slice_1500`` (30
+passed, +5.777 ps, +16.186 ps), the slice's views written again from that
+run (equal to the delivered ones but for the header line), SIGNOFF PASS for
+``lrm_top_1500`` (31 passed, +6.915 ps, +4.613 ps), and every own check of
+the grade passed (flat setup +1.4 ps, flat hold +10.0 ps at FF).

@@ -56,9 +56,10 @@ Sign-off of the mended design, one configuration at a time under
 commit 703f378, which has them read each slice's views written on the
 slice's own sign-off parasitics, as the delivered views are
 (runs/top_signoff_slice_views.rst). The runs of release 1.0's slices are of
-commit a43c702 and the grade slice's of commit 9cf3fd7; the slices'
-layouts have not changed since, and the slices rebuilt on this machine
-kept their DEF checksums:
+commit a43c702; the slices' layouts have not changed since, and the slices
+rebuilt on this machine kept their DEF checksums. The grade's two runs
+were repeated by `make signoff-grade SIGNOFF_BARS=--release` on commit
+c3f4f71 with the same figures:
 
 | Configuration | Verdict | Setup at SS | Hold at FF | Other figures |
 |---|---|---|---|---|
@@ -144,11 +145,11 @@ added, 1 load moved, 2 cells removed), the late registers' leaf buffers and
 the slices' clock trim (`flow/top/top.mk`, "A grade's top layout";
 `grades/1500/top_layout.txt`). Its slice's layout is release 1.1's.
 
-Figures of `make signoff-grade SIGNOFF_BARS=--release` on commit 9cf3fd7,
-with the own checks on the same outputs
-(runs/grade_1500_released_layout.rst), and of the top's run under the
-release bars on commit 703f378, which reads the slice's views written on
-its sign-off parasitics (runs/top_signoff_slice_views.rst):
+Figures of `make signoff-grade SIGNOFF_BARS=--release` on commit c3f4f71,
+which signed off the slice, wrote the slice's views for the top's sign-off
+from that run, signed off the top and ran every own check on the same
+outputs (runs/grade_1500_released_layout.rst,
+runs/top_signoff_slice_views.rst):
 
 | Target | Grade's limit | Slice | Top |
 |---|---|---|---|
@@ -323,6 +324,11 @@ DEF had the signed-off checksum `f5e833690df9`. A dry run on a clean clone
 of commit ee809a3 (with the grade's new placement region, select trial and
 late-register stage) with an empty HOME passed 28 of 28 steps in 66 min
 40 s, beside the grade's runs, and its top's final DEF kept that checksum.
+Dry runs on clean clones with an empty HOME of commit b8956cd (the grade's
+top from release 1.1's layout) and of commit c3f4f71 (the tops' sign-off
+on the slices' sign-off views) passed 28 of 28 steps in 4,368 s and
+3,681 s, beside the grade's and the tops' sign-off runs; both tops' final
+DEFs kept `f5e833690df9`.
 
 Known limits of the checks: the verify cache, the delay line and the index
 SRAMs have typical timing views only, so every path through them is an
