@@ -22,6 +22,14 @@ top = "lrm_tb"
 files = ["tb/lrm_model.sv", "tb/lrm_tb.sv"]
 plusargs = ["+test=match_fifo +seed=1"]
 
+# The register port across a register-port reset while an access that the
+# core has seen waits for the sweep, at two phases of reg_clk; make
+# check-reg-port runs it in every configuration.
+[[extra_bench]]
+top = "lrm_reg_port_tb"
+files = ["tests/reg_port/reg_port_tb.sv"]
+plusargs = ["+reg_phase_ns=3.3", "+reg_phase_ns=8.1"]
+
 [files]
 synth = "build/grade_1500/top/function_synth/lrm_top.v"
 def = "build/grade_1500/top/final/lrm_top.def"
