@@ -457,6 +457,58 @@ check-match-fifo: $(ECO_RTL_STAMP) flow/checks/bench_run.py
 	done; \
 	exit $$status
 
+# The register-port bench (tests/reg_port): an access that the core has
+# seen, held over a core reset, cut off by a register-port reset and followed
+# by another access within the sweep. It runs on the RTL of the base
+# revision, the ECO revision and the 1.5 GHz grade, each at its own clock
+# period and at two phases of reg_clk. check-reg-port-fault runs it on a copy
+# of the base RTL with the fault it was written for
+# (flow/checks/reg_port_fault.py) and passes only if the bench runs to its end
+# and fails there.
+REG_PORT := $(BUILD)/checks/reg_port
+REG_PORT_BENCH := tests/reg_port/reg_port_tb.sv
+REG_PORT_DESIGNS := design.json designs/lrm_top_eco.json designs/lrm_top_1500.json
+REG_PORT_PHASES := 3.3 8.1
+
+.PHONY: check-reg-port check-reg-port-fault
+check-reg-port: $(ECO_RTL_STAMP) flow/checks/bench_run.py $(REG_PORT_BENCH)
+	@$(MAKE) --no-print-directory GRADE=1500 grade-rtl
+	@mkdir -p $(REG_PORT)
+	@status=0; \
+	for design in $(REG_PORT_DESIGNS); do \
+	    name=$$(basename $$design .json); \
+	    python3 flow/checks/bench_run.py rtl $$design > $(REG_PORT)/$$name.f \
+	        && echo $(REG_PORT_BENCH) >> $(REG_PORT)/$$name.f \
+	        && period=$$(python3 flow/checks/bench_run.py period $$design) || { status=1; continue; }; \
+	    for phase in $(REG_PORT_PHASES); do \
+	        log=$(REG_PORT)/$$name-$$phase.log; \
+	        rm -f $$log; \
+	        $(call sim_run,$(REG_PORT)/$$name.f,lrm_reg_port_tb,1) +reg_phase_ns=$$phase +period_ns=$$period > $$log 2>&1; \
+	        python3 flow/checks/bench_run.py verdict $$log "reg_port $$name, reg_clk phase $$phase ns" || status=1; \
+	    done; \
+	done; \
+	exit $$status
+
+check-reg-port-fault: flow/checks/bench_run.py flow/checks/reg_port_fault.py $(REG_PORT_BENCH)
+	@mkdir -p $(REG_PORT)/fault
+	@python3 flow/checks/reg_port_fault.py rtl/top/lrm_regs.sv $(REG_PORT)/fault/lrm_regs.sv
+	@python3 flow/checks/bench_run.py rtl design.json | sed 's#^rtl/top/lrm_regs.sv$$#$(REG_PORT)/fault/lrm_regs.sv#' > $(REG_PORT)/fault/files.f
+	@echo $(REG_PORT_BENCH) >> $(REG_PORT)/fault/files.f
+	@test $$(grep -c '^$(REG_PORT)/fault/lrm_regs.sv$$' $(REG_PORT)/fault/files.f) -eq 1 \
+	    || { echo "reg_port fault: the copy with the fault is not in the file list"; exit 1; }
+	@rm -f $(REG_PORT)/fault/run.log
+	@$(call sim_run,$(REG_PORT)/fault/files.f,lrm_reg_port_tb,1) +reg_phase_ns=3.3 \
+	    +period_ns=$$(python3 flow/checks/bench_run.py period design.json) > $(REG_PORT)/fault/run.log 2>&1; \
+	errors=$$(grep -c '^BENCH ERROR' $(REG_PORT)/fault/run.log); \
+	last=$$(grep -v '^[[:space:]]*$$' $(REG_PORT)/fault/run.log | tail -n 1); \
+	grep '^BENCH ERROR' $(REG_PORT)/fault/run.log | head -n 5 | sed 's/^/reg_port fault: /'; \
+	case "$$last" in \
+	    "BENCH FAIL: "*" errors") \
+	        if [ "$$errors" -gt 0 ]; then echo "reg_port fault: PASS, the bench fails on the fault ($$last)"; exit 0; fi;; \
+	esac; \
+	echo "reg_port fault: FAIL, the bench did not run to its end and fail on the fault (last line '$$last')"; \
+	exit 1
+
 # The grade's record unit against the released one, register for register
 GRADE_EQUIV := $(BUILD)/equivalence
 

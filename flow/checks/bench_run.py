@@ -3,6 +3,8 @@
 
     bench_run.py files DESIGN.json      file list: the models, the RTL and the
                                         bench files that the design file names
+    bench_run.py rtl DESIGN.json        file list: the models and the RTL alone,
+                                        for another bench of the same top
     bench_run.py period DESIGN.json     the first clock's period in ns
     bench_run.py verdict LOG NAME       passes when the log's last line is
                                         BENCH PASS and no line reports a fault
@@ -36,6 +38,14 @@ def files(design_path):
     return MODELS + design["files"] + bench["files"]
 
 
+def rtl(design_path):
+    with open(design_path) as handle:
+        design = json.load(handle)
+    if not design.get("files"):
+        raise SystemExit(f"{design_path}: no RTL files")
+    return MODELS + design["files"]
+
+
 def period(design_path):
     with open(design_path) as handle:
         design = json.load(handle)
@@ -54,7 +64,7 @@ def verdict(log_path, name):
         return 1
     faults = [line for line in lines if FAULT.search(line)]
     for line in lines:
-        if line.startswith(("RUN ", "match FIFO run:")):
+        if line.startswith(("RUN ", "match FIFO run:", "trial ")):
             print(f"{name}: {line}")
     if faults:
         for line in faults[:5]:
@@ -71,6 +81,9 @@ def verdict(log_path, name):
 def main(argv):
     if len(argv) == 3 and argv[1] == "files":
         print("\n".join(files(argv[2])))
+        return 0
+    if len(argv) == 3 and argv[1] == "rtl":
+        print("\n".join(rtl(argv[2])))
         return 0
     if len(argv) == 3 and argv[1] == "period":
         print(period(argv[2]))
