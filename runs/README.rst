@@ -403,6 +403,17 @@ area is standard cells without taps, in um2; utilization is the flow's.
      - 0
      -
      -
+   * - `reg_port_held_access`_
+     - register-port bench
+     - 5837732
+     - simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 .. _slice_first_synthesis: slice_first_synthesis.rst
 .. _top_second_route: top_second_route.rst
@@ -433,3 +444,4 @@ area is standard cells without taps, in um2; utilization is the flow's.
 .. _grade_1500_record_stream: grade_1500_record_stream.rst
 .. _grade_1500_released_layout: grade_1500_released_layout.rst
 .. _top_signoff_slice_views: top_signoff_slice_views.rst
+.. _reg_port_held_access: reg_port_held_access.rst

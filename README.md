@@ -252,9 +252,12 @@ each level's derates; release 1.0's top laid out again, with a last stage
 that trims the slices' clock feeds on sign-off's extraction; the grade's
 top kept as released in 1.1 and brought to the mend by the same functional
 ECO; SIGNOFF PASS under the release bars for all six configurations; every
-own check on both revisions and on the grade; and the hand-off views of
+own check on both revisions and on the grade; the hand-off views of
 both revisions and of the grade (one of the grade's SDC checks fails, see
-Open).
+Open); and the register-port bench (`tests/reg_port`), which holds a write
+that the core has seen over a core reset, cuts its handshake off with a
+register-port reset alone and raises another access within the sweep
+(runs/reg_port_held_access.rst).
 
 Open:
 - The mended design is not released: `make release`, all six
@@ -264,6 +267,19 @@ Open:
   takes twelve runs at most: `make check-match-fifo` runs it on the base, ECO
   and grade RTL in CI, and the top configurations give it as an extra bench
   of coverage and mutants, which do not count it at a release.
+- The register-port bench stands outside sign-off's bench check, since the
+  top bench is locked and holds its twelve runs: `make check-reg-port` runs
+  it on the base, ECO and grade RTL in CI, `make check-reg-port-fault`
+  shows in CI that it fails on the fault it was written for, and the top
+  configurations give it as an extra bench of coverage and mutants, which
+  do not count it at a release.
+- Where a register-port reset cuts off a held access and no access follows
+  it, the fault that the register-port bench was written for raises the
+  core half's acknowledge flag for one `clk` cycle only. reg_clk samples
+  that pulse only when one of its edges falls in it, so the bench's
+  acknowledge monitor may miss it (at the bench's two phases it did), and
+  the held write is performed with and without the fault. With an access
+  behind the held one, the fault is always seen.
 - The delivered views of releases 1.0 and 1.1 carry no on-chip variation
   in their check arcs; those of the mended design do.
 - The slices' clock trim judges the top with the base slices' views only;
@@ -363,7 +379,10 @@ extracted as sign-off extracts it, in sign-off's timer from LEF and DEF
 (`flow/top/signoff_extraction.tcl`), and `flow/top/slice_clocks.tcl` trims
 each slice's own clock feed on that extraction (runs/slice_clock_trim.rst). `make
 check-match-fifo` runs the bench's `match_fifo` run on the RTL of the base,
-ECO and grade. For the 1.5 GHz grade, the routed top that the functional ECO
+ECO and grade, and `make check-reg-port` the register-port bench
+(`tests/reg_port`) on the same three; `make check-reg-port-fault` passes
+only when that bench fails on a copy of the base RTL with the fault it was
+written for (`flow/checks/reg_port_fault.py`). For the 1.5 GHz grade, the routed top that the functional ECO
 takes is release 1.1's, rebuilt from the commit that
 `grades/1500/top_layout.txt` names. Other targets: `make slice-route`, `make slice-gds`,
 `make slice-views`, `make top-route`, `make top-gds`, `make eco` (the ECO
