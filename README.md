@@ -344,7 +344,10 @@ Dry runs on clean clones with an empty HOME of commit b8956cd (the grade's
 top from release 1.1's layout) and of commit c3f4f71 (the tops' sign-off
 on the slices' sign-off views) passed 28 of 28 steps in 4,368 s and
 3,681 s, beside the grade's and the tops' sign-off runs; both tops' final
-DEFs kept `f5e833690df9`.
+DEFs kept `f5e833690df9`. A dry run on a clean clone of commit 202666b
+(with the register-port bench's two steps) with an empty HOME passed 30 of
+30 steps in 4,177 s on 2026-12-26, alone on the machine, and its top's
+final DEF kept `f5e833690df9`.
 
 Known limits of the checks: the verify cache, the delay line and the index
 SRAMs have typical timing views only, so every path through them is an
