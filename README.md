@@ -253,8 +253,8 @@ that trims the slices' clock feeds on sign-off's extraction; the grade's
 top kept as released in 1.1 and brought to the mend by the same functional
 ECO; SIGNOFF PASS under the release bars for all six configurations; every
 own check on both revisions and on the grade; the hand-off views of
-both revisions and of the grade (one of the grade's SDC checks fails, see
-Open); and the register-port bench (`tests/reg_port`), which holds a write
+both revisions and of the grade; and the register-port bench
+(`tests/reg_port`), which holds a write
 that the core has seen over a core reset, cuts its handshake off with a
 register-port reset alone and raises another access within the sweep
 (runs/reg_port_held_access.rst).
